@@ -1,0 +1,486 @@
+Interface
+=========
+
+The muon overlap resolver takes up to eight candidates from each of four
+sector links every bunch crossing, removes duplicates, looks up each
+survivor's pT in its sector's table and sends the eight highest-pT muons of
+the 32 downstream. A crossing arrives in two beats, one per core clock
+cycle, so the block accepts one crossing every two cycles without stalls.
+This page gives everything that is seen at the ports and registers of
+``mor_top`` and of the sector partition ``mor_sector``. The testbench and the
+reference model are written from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - core clock, 12.475 ns (80.16 MHz); links, partitions, SRAMs, results
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``cfg_clk``
+     - in
+     - register port clock, 50 ns (20 MHz), asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - register port reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - scan test; bypasses the reset synchronizers and holds every SRAM chip
+       select inactive
+   * - ``scan_en``
+     - in
+     - scan shift enable; also forces every clock gate open
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - scan chains 0 to 7 in the ``clk`` domain, chain 8 in the ``cfg_clk``
+       domain; ``scan_out`` is driven low until the chains are stitched
+
+In the mode ``shift`` both clock ports carry the 25 MHz scan clock in phase.
+
+Each reset is released through a two-stage synchronizer of its own clock, so
+the logic behind it leaves reset at the second or third rising edge after the
+port rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4
+``cfg_clk`` cycles for ``cfg_rst_n``. ``rst_n`` must be low whenever
+``test_mode`` changes.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - the partitions' pipelines and framing, the lookup and sort pipeline,
+       the result port, CTRL (PAUSE set), STATUS, THRESH (defaults), the
+       core side of the register handshake, and the whole ``cfg_clk`` side of
+       the handshake (request level, state, done synchronizer, ``cfg_ack``)
+     - SRAM contents, the register port's held address and data
+   * - ``cfg_rst_n``
+     - the ``cfg_clk`` side of the handshake (request level, state, done
+       synchronizer, ``cfg_ack``, ``cfg_rdata``)
+     - everything in the ``clk`` domain, SRAM contents, the held address and
+       data
+
+While the core is in reset, link beats are ignored and the register port
+gives no acknowledge. While the ``cfg_clk`` side is in reset, no request is
+taken and no acknowledge is given.
+
+Sector links
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``sl_first``
+     - in
+     - high on beat 0 of every crossing, common to all four links
+   * - ``sl{k}_data[255:0]``
+     - in
+     - link k (k = 0 to 3), four candidates a beat; candidate j of the beat
+       in bits ``64j+63:64j``
+   * - ``sl{k}_valid``
+     - in
+     - link k's beat carries candidates
+   * - ``sl{k}_crossing[11:0]``
+     - in
+     - link k's crossing number
+
+Beat 0 carries slots 0 to 3 in word order and beat 1 slots 4 to 7. All link
+inputs are sampled on the rising edge of ``clk``.
+
+Candidate word
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 39:0
+     - hits
+     - hit bitmap, bit ``5*layer + tube`` for layers 0 to 7 and tubes 0 to 4
+   * - 46:40
+     - pt
+     - coarse pT bin from the link
+   * - 54:47
+     - phi
+     -
+   * - 59:55
+     - eta
+     -
+   * - 62:60
+     - quality
+     - higher is better
+   * - 63
+     - charge
+     -
+
+Layers 2s and 2s+1 form station s (s = 0 to 3).
+
+Framing
+~~~~~~~
+
+The core keeps a two-cycle frame that ``sl_first`` sets. In each cycle, after
+the core has left reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame state
+     - ``sl_first``
+     - The cycle is
+     - FRAME_ERROR
+   * - not framed
+     - 0
+     - ignored
+     -
+   * - not framed
+     - 1
+     - beat 0; the core is framed from now on
+     -
+   * - expecting beat 0
+     - 1
+     - beat 0
+     -
+   * - expecting beat 0
+     - 0
+     - beat 0 (the frame is kept)
+     - set
+   * - expecting beat 1
+     - 0
+     - beat 1; the crossing is complete
+     -
+   * - expecting beat 1
+     - 1
+     - beat 0 of a new crossing; the crossing begun in the previous cycle is
+       discarded and produces no result
+     - set
+
+A core reset clears the frame, so nothing is accepted before the first strobe
+after it. A crossing is accepted when CTRL.PAUSE is clear in the cycle of its
+beat 0. Pausing and resuming therefore take effect at the next beat 0, and an
+accepted crossing always completes with its beat 1.
+
+A slot is empty when it arrives on a beat whose ``sl{k}_valid`` is low, when
+its hit bitmap is zero, or when its hits lie in fewer than MIN_STATIONS
+stations. The link's crossing number is taken from beat 0 when that beat is
+valid, otherwise from beat 1. A link is valid for a crossing when its
+``sl{k}_valid`` is high on either beat. The links may carry different crossing
+numbers; each is processed as part of the crossing it arrives in.
+
+Resolver rules
+--------------
+
+For the non-empty slots a and b of one sector:
+
+1. ``count(a)`` is the number of hits of a (0 to 40).
+2. ``shared(a,b)`` is the number of hits in ``hits(a) & hits(b)``.
+3. a and b are duplicates when ``shared(a,b) >= 1`` and
+   ``16*shared(a,b) >= F*min(count(a), count(b))``, with F the value of
+   THRESH.DUP_FRACTION (0 to 31). F above 16 never marks a duplicate, and
+   F = 0 marks every pair that shares a hit.
+4. a outranks b when ``quality(a) > quality(b)``, or the qualities are equal
+   and ``pt(a) > pt(b)``, or both are equal and a has the lower slot number.
+5. a survives when it is not empty and no surviving candidate that outranks
+   it is its duplicate.
+6. ``final(a) = hits(a) & ~OR{hits(b) : b survives and outranks a}``.
+7. The station pattern of a survivor has bit s set when ``final(a)`` has a
+   hit in layer 2s or 2s+1. A survivor keeps its place even when its pattern
+   has fewer than MIN_STATIONS stations, or none.
+8. The table index is ``{station_pattern[3:0], charge, pt[6:2]}``.
+
+Empty slots never survive, never remove another slot and never take hits
+from one.
+
+Example (the station cut is applied before duplicate removal). With
+DUP_FRACTION 8 and MIN_STATIONS 2, slot 0 has quality 6 and hits at bits 2
+and 7 (layers 0 and 1, one station), and slot 1 has quality 4 and one hit in
+each layer at bits 2, 7, 12, ..., 37. Slot 0 is empty because it has one
+station, so slot 1 survives with station pattern 1111.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``res_data[127:0]``
+     - out
+     - four result words a beat; rank r in word ``r mod 4`` (bits
+       ``32w+31:32w``), ranks 0 to 3 on beat 0 and 4 to 7 on beat 1
+   * - ``res_first``
+     - out
+     - high on beat 0 of every accepted crossing's result
+   * - ``res_valid``
+     - out
+     - high on both beats when any link was valid for the crossing
+   * - ``res_crossing[11:0]``
+     - out
+     - crossing number of the lowest-numbered valid link, on both beats;
+       zero when no link was valid
+
+Every accepted crossing produces exactly two result beats. Beat 0 leaves 16
+``clk`` cycles after the crossing's beat 0 was on the link ports, and beat 1
+in the cycle after. Outside these beats all result ports are zero.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Source
+   * - 31
+     - valid
+     - the rank holds a survivor
+   * - 30:23
+     - pt
+     - the sector's table at the survivor's index
+   * - 22:15
+     - phi
+     - candidate
+   * - 14:10
+     - eta
+     - candidate
+   * - 9:7
+     - quality
+     - candidate
+   * - 6
+     - charge
+     - candidate
+   * - 5:4
+     - sector
+     - link number
+   * - 3:0
+     - station pattern
+     - rule 7
+
+The eight ranks hold the eight highest survivors of all four sectors by
+``{valid, pt}``, with ties going to the lower sector and then to the lower
+slot. The words of ranks without a survivor are zero.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``cfg_req``
+     - in
+     - request, held high until ``cfg_ack``
+   * - ``cfg_we``
+     - in
+     - write when high, read when low
+   * - ``cfg_addr[15:0]``
+     - in
+     - word address
+   * - ``cfg_wdata[31:0]``
+     - in
+     - write data
+   * - ``cfg_ack``
+     - out
+     - high for one ``cfg_clk`` cycle when the access is done
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid while ``cfg_ack`` is high; zero for a write
+
+All register port signals are sampled and driven on the rising edge of
+``cfg_clk``. The master holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable
+from the cycle in which it raises ``cfg_req`` until the cycle in which
+``cfg_ack`` is high, and drops ``cfg_req`` after that edge unless it starts
+another access. A request that is still high in the cycle after the
+acknowledge is a new access. The port takes one access at a time, and it
+may wait several ``cfg_clk`` cycles before it takes a new one, because the
+handshake with the core must return to idle first. Each access crosses to
+``clk`` and back through two-stage synchronizers, so it takes about six
+``cfg_clk`` cycles; a table read takes two ``clk`` cycles more.
+
+The port holds the address, write data and write enable in registers without
+reset, loaded only when an access is taken, so a reset can change them only
+between accesses.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x0000
+     - ID
+     - ro
+     - 0x4D4F5201
+   * - 0x0001
+     - CTRL
+     - rw
+     - bit 0 PAUSE (reset 1); other bits read zero
+   * - 0x0002
+     - STATUS
+     - ro; bits 1 and 2 write 1 to clear
+     - bit 0 PAUSED, bit 1 REJECTED (sticky), bit 2 FRAME_ERROR (sticky)
+   * - 0x0003
+     - THRESH
+     - read always, write while PAUSED
+     - bits 4:0 DUP_FRACTION (reset 8), bits 10:8 MIN_STATIONS (reset 2)
+   * - 0x1000 + 0x400*s + i
+     - TABLE
+     - rw while PAUSED
+     - sector s (0 to 3), index i (0 to 1023); a write stores bits 7:0 in
+       both copies; a read returns copy A in bits 7:0 and copy B in 15:8
+
+Every other address reads zero and ignores writes, without setting
+REJECTED. Reserved bits read zero.
+
+PAUSED is set while PAUSE is set and no accepted crossing is left in the
+pipeline. It rises no earlier than the cycle after the last accepted
+crossing's beat 1 has left the result port, and within four ``clk`` cycles
+of it. It falls in the cycle after PAUSE is cleared.
+
+A write to THRESH or TABLE and a TABLE read are performed only while PAUSED
+is set. Otherwise the write is dropped, the read returns zero, REJECTED is
+set, and the acknowledge is given as usual. A THRESH read returns the value
+at any time. FRAME_ERROR is set by the core's framing, as given above.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TABLE or THRESH write while crossings run (PAUSED clear)
+     - dropped, REJECTED set, acknowledged
+   * - TABLE read while PAUSED is clear
+     - returns zero, REJECTED set, acknowledged
+   * - THRESH read while crossings run
+     - returns the current value
+   * - PAUSE set while a crossing is between its beats
+     - the crossing completes; the next beat 0 is not accepted
+   * - PAUSE cleared
+     - the next beat 0 is accepted
+   * - STATUS write with bit 1 or 2 set in the same cycle as the event that
+     sets that bit
+     - the bit stays set
+   * - access in flight when ``rst_n`` falls
+     - no acknowledge while the core is in reset; the port then takes the
+       request again (``cfg_req`` is still held), performs it once more and
+       gives exactly one acknowledge, with data read after the reset
+   * - access in flight when ``cfg_rst_n`` falls
+     - no acknowledge; a write may or may not have been performed, and is
+       performed whole or not at all; a request held after the reset is
+       taken anew
+   * - TABLE write when ``rst_n`` falls
+     - both copies hold either the old or the new value, the same in both
+   * - ``sl_first`` on an expected beat 1, or missing on an expected beat 0
+     - see Framing; FRAME_ERROR set
+   * - links with different crossing numbers
+     - processed together; ``res_crossing`` is that of the lowest valid link
+   * - a valid link without survivors
+     - ``res_valid`` high, all eight words zero if no sector has a survivor
+
+Sector partition
+----------------
+
+``mor_sector`` holds one sector's resolver. It is placed four times in the
+top. Every input is registered at its west edge and every output leaves
+from a register at its east edge. It has no asynchronous reset: ``rst_n``
+comes from the top's reset synchronizer, already aligned to ``clk``, and is
+used as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low
+   * - ``in_first``
+     - in
+     - ``sl_first``
+   * - ``in_valid``
+     - in
+     - the link's ``sl{k}_valid``
+   * - ``in_crossing[11:0]``
+     - in
+     - the link's crossing number
+   * - ``in_data[255:0]``
+     - in
+     - the link's data
+   * - ``in_enable``
+     - in
+     - crossings are accepted (PAUSE clear); sampled with beat 0
+   * - ``thr_fraction[4:0]``
+     - in
+     - THRESH.DUP_FRACTION
+   * - ``thr_min_stations[2:0]``
+     - in
+     - THRESH.MIN_STATIONS
+   * - ``scan_en``, ``scan_in[3:0]``
+     - in
+     - scan
+   * - ``out_first``
+     - out
+     - high on output beat 0 of every accepted crossing
+   * - ``out_valid[3:0]``
+     - out
+     - lane j holds a survivor
+   * - ``out_index[39:0]``
+     - out
+     - lane j's table index in bits ``10j+9:10j``
+   * - ``out_info[67:0]``
+     - out
+     - lane j in bits ``17j+16:17j``: phi (16:9), eta (8:4), quality (3:1),
+       charge (0)
+   * - ``out_crossing[11:0]``
+     - out
+     - the crossing number, on both output beats
+   * - ``out_link_valid``
+     - out
+     - the link was valid on either beat of the crossing, on both output beats
+   * - ``scan_out[3:0]``
+     - out
+     - scan
+
+Output beat 0 carries slots 0 to 3 in lanes 0 to 3 and leaves 8 cycles after
+input beat 0 was on ``in_*``; beat 1 carries slots 4 to 7 in the cycle after.
+Lanes without a survivor, and both beats of cycles that carry no accepted
+crossing, are zero, ``out_crossing`` and ``out_link_valid`` included.
+
+Lookup
+------
+
+Each sector has two SRAMs (copies A and B) holding the same table. Lanes 0
+and 1 read copy A through its ports 0 and 1, lanes 2 and 3 read copy B. The
+SRAM chip selects are inactive in test mode, during a core reset and for
+lanes without a survivor. The SRAMs' inputs come from registers without
+asynchronous reset, and the register that starts a table write drives both
+copies, so a reset cannot write one copy and not the other.
