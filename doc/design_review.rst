@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements and
+working concrete cases through it. The table keeps each finding with its
+failing case, its severity, the fix (or why there is none) and the test or
+run that covers it. The status column says whether that test or run has
+been done on the current design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Crossings were framed from the reset release. The synchronizer ends
+       the reset after 2 or 3 edges, so half the time beat 0 of the core
+       falls on beat 1 of the links and every crossing mixes two.
+     - serious
+     - ``sl_first`` marks beat 0; the core keeps the frame, re-frames on a
+       misplaced strobe, discards the half crossing and sets FRAME_ERROR.
+     - bench ``test=framing``: reset released in each phase of the frame,
+       strobe early and late
+     - open
+   * - DR-2
+     - With DUP_FRACTION 8 and MIN_STATIONS 2, a one-station slot 0 removed a
+       clean four-station slot 1 and was then cut itself, so the sector sent
+       nothing.
+     - serious
+     - The station cut is made on the raw hits before duplicate removal.
+     - directed case in ``test=directed``, checked against the model
+     - open
+   * - DR-3
+     - The 40-input popcount and F times the count did not fit one cycle at
+       ss (11.3 to 13.7 ns).
+     - serious
+     - F times each count moved to cycle 3.
+     - placed timing of ``mor_sector`` at ss, worst paths of the count and
+       duplicate stages
+     - open
+   * - DR-4
+     - A core reset just after the core raised done let ``cfg_ack`` rise while
+       the core was still in reset.
+     - serious
+     - ``rst_n`` also resets the ``cfg_clk`` side of the handshake; the held
+       request is taken again after the reset and acknowledged once.
+     - bench ``test=resets``: ``rst_n`` at its minimum length in each
+       ``clk`` cycle of a register transfer
+     - open
+   * - DR-5
+     - A reset near a clock edge, or a ``test_mode`` exit after a shift, could
+       write one table copy, a partly changed address, or both.
+     - serious
+     - SRAM inputs come from registers without asynchronous reset; chip
+       selects are forced off by a ``clk``-aligned reset copy and by
+       ``test_mode``; ``rst_n`` must be low when ``test_mode`` changes.
+     - bench ``test=resets``: table writes cut by ``rst_n`` in each cycle,
+       both copies read back; scan shift simulation ending with a
+       ``test_mode`` exit under reset and a table compare
+     - open
+   * - DR-6
+     - ``cfg_rdata`` came from a ``clk`` register, about -14 ns against its
+       25 ns ``cfg_clk`` budget.
+     - serious
+     - ``cfg_rdata`` and ``cfg_ack`` leave from ``cfg_clk`` flops loaded when
+       the synchronized done level rises.
+     - ``mor_top`` timing in ``func``: port paths are ``cfg_clk`` paths, the
+       crossing a bounded qualified path
+     - open
+   * - DR-7
+     - The SRAM's 0.04 ns limit on address and mask pins is met by no cell
+       at ss, so the electrical check fails and repair stops.
+     - serious
+     - Run-time copy of the view without the limit, a limit in the SDC, the
+       pins listed with their reason, a strong buffer at each pin.
+     - electrical check at ``mor_top`` with the listed pins
+     - open
+   * - DR-8
+     - A THRESH read while running was specified two ways.
+     - minor
+     - THRESH reads always; writes only while paused.
+     - bench ``test=regport``: THRESH read while running
+     - open
+   * - DR-9
+     - The north edge has 85 pins, not 86.
+     - minor
+     - Pin count corrected.
+     - pin placement check of ``mor_top``
+     - open
+   * - DR-10
+     - The SRAM read budget left out the output load and the typical-only
+       derate.
+     - minor
+     - 0.43 ns at 6.9 fF with the derate, 0.56 ns at 27.6 fF; capture
+       registers within about 100 um of their pins.
+     - SRAM capture paths in ``mor_top`` timing at ss, marked as estimates
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R2-1
+     - A ``cfg_rst_n`` during a table write cleared the held address bits at
+       different times, so the core could write 0x1155 in place of 0x1555.
+     - serious
+     - The held address, data and write enable have no reset and load only
+       when an access is taken; ``cfg_rst_n`` clears only the request level
+       and the port's state.
+     - structure: the held registers have no reset pin in the netlist; bench
+       ``test=resets``: ``cfg_rst_n`` in each cycle of a table write, table
+       read back
+     - open
+   * - R2-2
+     - A core reset just before a ``cfg_clk`` edge cleared the done
+       synchronizer but not the request level, and the port hung.
+     - serious
+     - The request level, the port state, the done synchronizer and
+       ``cfg_ack`` share one reset, which both resets assert.
+     - bench ``test=resets``: ``rst_n`` at its minimum length in each cycle
+       of a register transfer
+     - open
+   * - R2-3
+     - A core reset during a table write could reach copy B's chip select
+       before the edge and copy A's after it.
+     - serious
+     - One register starts the write and drives both copies, and the table
+       access control is reset by the ``clk``-aligned reset copy.
+     - bench ``test=resets``: table writes cut by ``rst_n`` in each cycle
+     - open
+   * - R2-4
+     - The top could not tell a valid link without survivors from an idle
+       link, so ``res_valid`` and ``res_crossing`` were lost.
+     - serious
+     - The partition has a registered output ``out_link_valid``; the top
+       takes ``res_valid`` and ``res_crossing`` from it.
+     - directed case with only link 0 valid and no survivor
+     - open

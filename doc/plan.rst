@@ -1,0 +1,295 @@
+Implementation plan
+===================
+
+The muon overlap resolver is the second-stage trigger block that cleans up
+muon candidates before the global trigger sees them. Each of four sector
+links delivers up to eight candidates per bunch crossing. The block removes
+candidates that are the same muon seen twice (they share tube hits), gives
+the shared hits to the better candidate, looks up each survivor's pT in a
+per-sector table and sends the eight highest-pT muons of all 32 downstream.
+It runs on sky130 with the sky130_fd_sc_hd cells and eight
+sky130_sram_1kbyte_1rw1r_8x1024_8 macros, at 80.16 MHz (12.475 ns), two core
+cycles per crossing, with a fixed latency of 16 cycles.
+
+The ports, registers and exact rules are in the interface specification
+(doc/interface.rst). This page covers how the block is built: hierarchy,
+pipeline, clocks, floorplan, power and the budgets behind them.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Estimate
+   * - partition
+     - ``mor_sector``
+     - one sector: input registers and framing, hit counts and station cut,
+       pair array, rank and duplicate test, survivor chain, reassignment,
+       station patterns and table index
+     - 14,000 cells, placed four times
+   * - top
+     - ``mor_top``
+     - link buffers, framing copy, pT lookup with eight SRAMs, 32-to-8 sort,
+       result port, register port, pause control, reset synchronizers
+     - 14,000 cells of its own
+
+The partition is hardened once and placed four times (``u_sector0`` to
+``u_sector3``, sector 0 northmost). The size parameter ``SLOTS`` is 8, which
+is also its ceiling: a sector's two dual-port SRAMs give exactly eight
+lookups per two-cycle crossing.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which beat 0 of a crossing is on the link ports. Every
+path is single-cycle. Registers that hold a whole crossing load every second
+cycle through a clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+   * - 0
+     - partition
+     - beat 0 into the input registers (the links cross the top through
+       buffers only)
+   * - 1
+     - partition
+     - beat 1 registered; framing from the registered strobe; hit counts and
+       station cut of beat 0
+   * - 2
+     - partition
+     - 28 intersections and shared counts, 28 rank bits, counts and station
+       cut of beat 1
+   * - 3
+     - partition
+     - F times each count, 28 duplicate bits
+   * - 4, 5
+     - partition
+     - survivor chain
+   * - 6
+     - partition
+     - reassignment
+   * - 7
+     - partition
+     - station patterns and table index; output beat 0 registered
+   * - 8
+     - top
+     - beat 0 from the partition pins through the address multiplexers into
+       the SRAMs' input registers
+   * - 9
+     - top
+     - half-cycle SRAM read of beat 0, captured beside the SRAM; beat 1
+       addressed
+   * - 10
+     - top
+     - beat 1 captured; all 32 candidates gathered
+   * - 11 to 15
+     - top
+     - sort; the output registers load at the end of cycle 15
+   * - 16, 17
+     - ports
+     - ranks 0 to 3, then ranks 4 to 7
+
+The station cut is made on the raw hits in cycles 1 and 2, before duplicate
+removal, so a candidate that is cut never removes another. F times each
+count sits in cycle 3 and not after the 40-input popcount in cycle 2, because
+the two together are longer than the usable cycle at the slow corner.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 12.475 ns
+     - links, partitions, SRAMs, sort, results, register file
+   * - ``cfg_clk``
+     - 50 ns
+     - register port handshake, asynchronous to ``clk``
+
+In the mode ``shift`` both clock ports carry the 25 MHz scan clock (40 ns) in
+phase, and chains never mix the domains. Constraints are written for the
+modes ``func`` and ``shift`` at both levels.
+
+The core reset is asserted asynchronously and released through a two-stage
+synchronizer. One more plain flip-flop gives a copy that is asserted and
+released on ``clk`` edges. That copy is the partitions' reset, which they
+use synchronously, and it forces the SRAM chip selects inactive and resets
+the table-access registers. The SRAM inputs therefore come only from
+registers without asynchronous reset, so a reset near a clock edge cannot
+give the two copies of a table different writes.
+
+The register port crosses between the clocks with a four-phase handshake.
+The ``cfg_clk`` side holds the request in registers without reset and raises
+a request level. The core synchronizes it, performs the access, loads a held
+read-data register and raises a done level, which returns through a
+synchronizer. ``cfg_ack`` and ``cfg_rdata`` leave from ``cfg_clk`` flops, so
+the port's 25 ns budgets are ``cfg_clk`` paths. The ``cfg_clk`` side is reset
+by ``cfg_rst_n`` and by the core reset, so a core reset mid-access makes the
+port take the held request again and acknowledge it once. Each crossing is
+bounded by a maximum delay of one ``clk`` period.
+
+Timing budgets
+--------------
+
+The usable cycle at ss (ss_100C_1v60) is the period less the 0.375 ns setup
+uncertainty and the 5% late derate on the data path, with about 0.2 ns left
+for the clock's own derated spread: 12.475 - 0.375 = 12.10 ns, and
+12.10 / 1.05 = 11.5 ns, so about 11.3 ns for logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - link input at the top
+     - 5.0 ns outside, about 1 ns through the top's buffers and the
+       ``sl_first`` fan-out to five destinations, so the partition pins see
+       the links by 6.5 ns; the partition is constrained with 7.0 ns outside
+   * - partition outputs
+     - leave from registers; 6.0 ns outside, which the top's cycle 8 to the
+       SRAM pins must meet
+   * - SRAM read
+     - data 0.43 ns after the falling edge (0.392 ns typical at 6.9 fF plus
+       the 10% derate for a typical-only view; 0.56 ns at the 27.6 fF ``dout``
+       limit), so about 5.0 ns from the falling edge to the capture register;
+       an estimate, because the SRAM has only a typical-corner model
+   * - results
+     - 5.6 ns outside; output registers at the east edge
+   * - register port
+     - 25 ns in and out against ``cfg_clk``
+   * - ECO margin
+     - the new rank path (layer count, then a 16-bit compare, about 7 ns)
+       must fit cycle 2 beside the shared counts
+
+SRAM pins
+~~~~~~~~~
+
+The macro's Liberty puts a 0.04 ns transition limit on its address and mask
+pins that no cell meets at ss (``buf_8`` gives 0.045 ns rising into 7 fF).
+The flow reads a run-time copy of the view without that limit, the SDC sets
+its own limit on those pins, a strong buffer drives each one, and the
+sign-off configuration lists the 168 pins with this reason. A ``dout`` pin
+may drive at most 27.6 fF, so each capture register sits within about
+100 um of its pin.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The figures below are
+the first estimate and are replaced by the outline from the first synthesis.
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 2:1, wide west to east, with inputs on
+the west edge and outputs on the east edge, on met3. It routes on met1 to
+met4. At 48% starting utilization and about 160,000 um2 of cells the core is
+about 820 by 410 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Pitch
+   * - west
+     - ``clk``, ``rst_n``, ``in_first``, ``in_valid``, ``in_crossing[11:0]``,
+       ``in_data[255:0]``, ``in_enable``, ``thr_fraction[4:0]``,
+       ``thr_min_stations[2:0]``, ``scan_en``, ``scan_in[3:0]``: 286
+     - 410 um / 286 = 1.43 um, two met3 tracks (0.68 um)
+   * - east
+     - ``out_first``, ``out_valid[3:0]``, ``out_index[39:0]``,
+       ``out_info[67:0]``, ``out_crossing[11:0]``, ``out_link_valid``,
+       ``scan_out[3:0]``: 130
+     - 410 um / 130 = 3.2 um
+
+Top
+~~~
+
+The top is a rectangle of about 2,200 by 2,150 um.
+
+- The four partitions are stacked north to south in sector order, 25 um from
+  the west edge, with plain channels of at most 30 um between them:
+  4 x 410 + 3 x 30 = 1,730 um. The strip to their west holds the link input
+  buffers.
+- East of them the eight SRAMs (455.3 by 446.46 um each) stand in four rows
+  of two, unrotated (R0 or MX), one row per sector beside its partition. The
+  rows are 55 um apart and the two columns 45 um apart, and these channels
+  hold the address multiplexers and the capture registers beside the pins
+  they serve: 4 x 446.46 + 3 x 55 = 1,951 um tall, 2 x 455.3 + 45 = 956 um
+  wide.
+- The gather, sort and result registers fill the east strip, with the
+  results on the east edge near its middle.
+- The register port sits in the strip north of the partitions, under the
+  north pins. Clock, reset and scan enter at the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``sl_first``; ``sl{k}_data``, ``sl{k}_valid``, ``sl{k}_crossing`` for
+       k = 0 to 3, sector 0 northmost
+     - 1,077, about 2.0 um apart
+   * - east
+     - ``res_data[127:0]``, ``res_valid``, ``res_first``,
+       ``res_crossing[11:0]``
+     - 142
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[15:0]``,
+       ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
+     - 85
+   * - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``,
+       ``scan_out[8:0]``
+     - 22
+
+All top pins are on met3. The top routes on met1 to met5.
+
+Power
+-----
+
+The partition has met1 rails and met4 straps, and its met4 straps are its
+supply pins. The top adds met4 straps over its own logic and met5 straps
+across everything, which join the partitions' met4 pins and the SRAMs' met4
+rings (``vccd1``, ``vssd1``) with via4. The supply enters at the ends of the
+met5 straps on the west and east edges. The 3% static drop per rail is
+shared: 1.0% inside the partition and 2.0% at the top, because the drops of
+the two levels add. Each SRAM counts 3 mW in the IR analysis.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop except the first stage of each
+synchronizer. The partition has four chains, stitched by location after
+global placement. The top joins them with its own segments into eight
+chains of at most about 1,300 flip-flops in the ``clk`` domain, plus one
+chain in the ``cfg_clk`` domain. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with ``scan_en`` on SCE.
+In test mode the SRAM chip selects are held inactive, so shifting cannot
+write the tables.
+
+ECO provisions
+--------------
+
+The change planned after closure is to rule 4 only: for equal quality, more
+hit layers wins, then the lower phi, then the lower slot. Rank lives in one
+module, ``mor_rank``, which both the survivor chain and reassignment use.
+About 1% of the partition's cells are spare gates, multiplexers and
+flip-flops, spread after global placement with tied inputs. The ECO is a
+script on the routed partition that keeps its outline, pins and latency, so
+the top takes the new views unchanged in shape.
