@@ -1,8 +1,9 @@
 // Crossing framing. The strobe marks beat 0, and between strobes we keep the
 // two-cycle frame ourselves. A strobe where beat 1 was expected starts a new
-// crossing and drops the one in progress, and a missing strobe on an expected
-// beat 0 keeps the frame; both are framing errors. Inputs come from registers
-// of the instantiating level, and the outputs describe the current cycle.
+// crossing and drops the one in progress, while a missing strobe on an
+// expected beat 0 keeps the frame, and both count as framing errors. The
+// outputs describe the current cycle, so the strobe and enable should come
+// from registers.
 
 module mor_frame (
   input  logic clk,
