@@ -37,7 +37,8 @@ module mor_sector #(
   // Scan chains are stitched after placement
   assign scan_out = 4'd0;
 
-  // West edge registers
+  // West edge registers. The reset is registered with the link, so a beat
+  // that is on the pins while rst_n is low is ignored.
   logic         reset_n;
   logic         link_first;
   logic         link_valid;
