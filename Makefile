@@ -1,0 +1,72 @@
+# Muon overlap resolver: synthesis, layout and checks
+
+BUILD := build
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+
+# sector partition
+SECTOR_RTL ?= $(sort $(wildcard rtl/mor_sector*.sv)) rtl/mor_popcount.sv rtl/mor_rank.sv rtl/mor_frame.sv rtl/mor_clock_gate.sv
+SECTOR_NETLIST := $(BUILD)/mor_sector/synth/mor_sector.v
+SECTOR_RESULTS := $(BUILD)/mor_sector/flow/results/sky130hd/mor_sector/base
+SECTOR_PLACED_DEF := $(SECTOR_RESULTS)/3_place.def
+SECTOR_PLACED_NETLIST := $(SECTOR_RESULTS)/3_place.v
+SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
+SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
+  flow/common/pins.tcl flow/common/scan.tcl
+SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl
+
+include tools/tools.mk
+
+.PHONY: sector-synth sector-floorplan sector-place sector-timing
+sector-synth: $(SECTOR_NETLIST)
+sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
+sector-place: $(SECTOR_PLACED_DEF)
+sector-timing: $(SECTOR_PLACE_REPORT)
+
+# floorplan and scan targets of the placed partition
+CELL_LEFS := --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(SECTOR_PLACED_DEF) $(SECTOR_NETLIST)
+	python3 scripts/check_floorplan.py --config flow/mor_sector/config.mk $(CELL_LEFS) \
+	  --netlist $(SECTOR_NETLIST) --def $(SECTOR_PLACED_DEF)
+
+# The case has an output on the west edge, a pin on met2 and no chain; the
+# check must fail on exactly these.
+floorplan-check-bad:
+	mkdir -p $(BUILD)/checks
+	! python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk $(CELL_LEFS) \
+	  --netlist tests/cases/floorplan_bad/small.v --def tests/cases/floorplan_bad/small.def > $(BUILD)/checks/floorplan_bad.txt
+	grep -q "^FAIL  pins on their edge \['out (east)'\]" $(BUILD)/checks/floorplan_bad.txt
+	grep -q "^FAIL  pins on met3 \[\"scan_en \['met2'\]\"\]" $(BUILD)/checks/floorplan_bad.txt
+	grep -q "^FAIL  chain from scan_in\[0\]: 0 scan loads" $(BUILD)/checks/floorplan_bad.txt
+	@echo "floorplan-check-bad: the check failed on the bad case, as it must"
+
+# constraints of every mode on the placed netlist
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SECTOR_SDCS := constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc constraints/mor_sector.flow.sdc
+check_sdc = CHECK_LIBS="$(SLOW_LIB)" CHECK_NETLIST=$(2) CHECK_TOP=$(1) CHECK_SDC=$(3) \
+  CHECK_LOG=$(BUILD)/checks/$(4).log sta -exit -no_init scripts/check_constraints.tcl > $(BUILD)/checks/$(4).txt
+
+.PHONY: constraints-check constraints-check-bad
+constraints-check: $(SECTOR_PLACED_NETLIST)
+	mkdir -p $(BUILD)/checks
+	status=0; for sdc in $(SECTOR_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  $(call check_sdc,mor_sector,$(SECTOR_PLACED_NETLIST),$$sdc,$$name) || status=1; \
+	  grep -E "^(pass|FAIL|check_constraints)" $(BUILD)/checks/$$name.txt; \
+	done; exit $$status
+
+constraints-check-bad: $(SECTOR_PLACED_NETLIST)
+	mkdir -p $(BUILD)/checks
+	! $(call check_sdc,mor_sector,$(SECTOR_PLACED_NETLIST),tests/cases/mor_sector.bad.sdc,constraints_bad)
+	grep -q "port 'in_dta\*' not found" $(BUILD)/checks/constraints_bad.txt
+	grep -q "unconstrained endpoint" $(BUILD)/checks/constraints_bad.txt
+	@echo "constraints-check-bad: the check failed on the bad case, as it must"
+
+# layout picture of the placed partition
+.PHONY: sector-image
+sector-image: runs/mor_sector_place.png
+runs/mor_sector_place.png: $(SECTOR_PLACED_DEF) flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(SECTOR_PLACED_DEF) IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef" \
+	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/mor_sector/image.log 2>&1 || { tail -20 $(BUILD)/mor_sector/image.log; exit 1; }
