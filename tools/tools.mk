@@ -37,3 +37,20 @@ $(SECTOR_PLACE_REPORT): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/report_pla
 	MOR_ROOT=$(CURDIR) RESULTS_DIR=$(SECTOR_RESULTS) $(LAYOUT) -exit -threads $(THREADS) \
 	  flow/mor_sector/report_place.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	grep -E "^(wns|tns|violating)" $@
+
+# Equivalence of the placed sector netlist to its RTL, with scan shift held
+# off and the scan outputs taken off both sides. The checker refuses paths
+# through the build link and inputs in its working folder, so it runs in the
+# real folder with its inputs one folder below.
+SLOW_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+$(SECTOR_EQCHECK)/report.json: $(SECTOR_PLACED_NETLIST) $(SECTOR_RTL) $(SECTOR_NETLIST) tools/mor_sector.eqcheck.yaml scripts/drop_ports.py
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(SYNTHESIS) ref --top mor_sector --lib $(SLOW_CELLS) --remove-port scan_out \
+	  --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(SECTOR_RTL) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py $(SECTOR_PLACED_NETLIST) $(@D)/in/net.v scan_out
+	cp $(SLOW_CELLS) $(@D)/in/cells.lib
+	cp -r $(dir $(SECTOR_NETLIST))stages $(@D)/in/stages
+	cp tools/mor_sector.eqcheck.yaml $(@D)/job.yaml
+	cd $$(readlink -f $(@D)) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep Verdict eqcheck.out; [ $$status -eq 0 ] || rm -f report.json; exit $$status
