@@ -10,17 +10,19 @@ SECTOR_RESULTS := $(BUILD)/mor_sector/flow/results/sky130hd/mor_sector/base
 SECTOR_PLACED_DEF := $(SECTOR_RESULTS)/3_place.def
 SECTOR_PLACED_NETLIST := $(SECTOR_RESULTS)/3_place.v
 SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
+SECTOR_EQCHECK := $(BUILD)/mor_sector/eqcheck
 SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
   flow/common/pins.tcl flow/common/scan.tcl
 SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl
 
 include tools/tools.mk
 
-.PHONY: sector-synth sector-floorplan sector-place sector-timing
+.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck
 sector-synth: $(SECTOR_NETLIST)
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
 sector-timing: $(SECTOR_PLACE_REPORT)
+sector-eqcheck: $(SECTOR_EQCHECK)/report.json
 
 # floorplan and scan targets of the placed partition
 CELL_LEFS := --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
