@@ -21,6 +21,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# transition limit
+# The same design limit as at the top, so that flat timing across the two
+# levels holds every net to one value.
+set_max_transition 0.75 [current_design]
+
 set outside [at_mean_arrival clk]
 
 # west edge: link, thresholds, reset
