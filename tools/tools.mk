@@ -19,6 +19,13 @@ $(SECTOR_NETLIST): $(SECTOR_RTL) constraints/mor_sector.flow.sdc tools/synth.tcl
 	  rtl="$(SECTOR_RTL)" threads=$(THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042|PROOF-001" $(@D)/synth.log
 
+$(TOP_NETLIST): $(TOP_RTL) constraints/mor_top.flow.sdc tools/synth.tcl $(SRAM_LIB)
+	mkdir -p $(@D)
+	$(SYNTHESIS) tools/synth.tcl top=mor_top out=$(@D) sdc=constraints/mor_top.flow.sdc \
+	  rtl="$(TOP_RTL)" blackbox=mor_sector macro_libs=$(SRAM_LIB) macro_lefs=$(SRAM_LEF) \
+	  threads=$(THREADS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-042|PROOF-001" $(@D)/synth.log
+
 # sector layout, one rule a stage, each from the saved database before it
 $(SECTOR_RESULTS)/1_synth.odb: $(SECTOR_NETLIST) constraints/mor_sector.flow.sdc flow/mor_sector/config.mk
 	mkdir -p $(@D)
