@@ -15,7 +15,24 @@ SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.
   flow/common/pins.tcl flow/common/scan.tcl
 SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl
 
+# top
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
+TOP_NETLIST := $(BUILD)/mor_top/synth/mor_top.v
+
+# The flow's SRAM view, with a limit on the address and mask pins that a
+# strong buffer meets
+SRAM := sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB := $(BUILD)/common/$(SRAM)_TT_1p8V_25C.lib
+$(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib flow/common/sram_liberty.py
+	mkdir -p $(@D)
+	python3 flow/common/sram_liberty.py $< $@
+
 include tools/tools.mk
+
+.PHONY: top-synth sram-lib
+top-synth: $(TOP_NETLIST)
+sram-lib: $(SRAM_LIB)
 
 .PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck
 sector-synth: $(SECTOR_NETLIST)
