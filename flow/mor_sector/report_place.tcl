@@ -29,8 +29,8 @@ foreach path [find_timing_paths -path_delay max -endpoint_path_count 1 -group_pa
   set end [register_of [$path pin]]
   set start [register_of [$path startpoint]]
   set slack [$path slack]
-  if {![dict exists $groups $end] || $slack < [lindex [dict get $groups $end] 0]} {
-    dict set groups $end [list $slack $start [expr {[dict exists $groups $end] ? [lindex [dict get $groups $end] 2] + 1 : 1}]]
+  if {![dict exists $groups $end]} {
+    dict set groups $end [list $slack $start 1 [$path pin]]
   } else {
     dict set groups $end [lreplace [dict get $groups $end] 2 2 [expr {[lindex [dict get $groups $end] 2] + 1}]]
   }
@@ -42,6 +42,11 @@ foreach {end values} [lsort -stride 2 -index {1 0} -real $groups] {
   puts [format "%-28s %8.3f %6d  %s" $end [sta::time_sta_ui $slack] $count $start]
 }
 
-# worst paths
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+# worst path into each of the eight worst registers
+foreach {end values} [lrange [lsort -stride 2 -index {1 0} -real $groups] 0 15] {
+  puts "\n== $end"
+  report_checks -path_delay max -to [lindex $values 3] -fields {slew cap fanout} -digits 3
+}
+
+# worst hold paths
 report_checks -path_delay min -group_path_count 3 -digits 3
