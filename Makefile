@@ -13,7 +13,8 @@ SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
 SECTOR_EQCHECK := $(BUILD)/mor_sector/eqcheck
 SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
   flow/common/pins.tcl flow/common/scan.tcl
-SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl
+SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl \
+  flow/common/tie_padding.tcl
 
 # top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))

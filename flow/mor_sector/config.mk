@@ -52,4 +52,9 @@ export MOR_SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(MOR_ROOT)/flow/mor_sector/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(MOR_ROOT)/flow/mor_sector/detail_place.tcl
+
+# later stages
+export PRE_CTS_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
