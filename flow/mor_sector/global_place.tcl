@@ -14,3 +14,6 @@ place_spare_cells 0.01 clk
 # ports, which the stitch has just joined, get their buffers too. Each
 # buffer is put at its pin and legalized with the rest.
 buffer_ports
+
+# The spares and port buffers join the supplies by the grid's own rules.
+global_connect
