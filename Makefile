@@ -50,8 +50,8 @@ floorplan-check: $(SECTOR_PLACED_DEF) $(SECTOR_NETLIST)
 	python3 scripts/check_floorplan.py --config flow/mor_sector/config.mk $(CELL_LEFS) \
 	  --netlist $(SECTOR_NETLIST) --def $(SECTOR_PLACED_DEF)
 
-# The case has an output on the west edge, a pin on met2 and no chain; the
-# check must fail on exactly these.
+# The case has an output on the west edge, a pin on met2, no supply net and
+# no chain; the check must fail on each of these.
 floorplan-check-bad:
 	mkdir -p $(BUILD)/checks
 	! python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk $(CELL_LEFS) \
@@ -59,6 +59,7 @@ floorplan-check-bad:
 	grep -q "^FAIL  pins on their edge \['out (east)'\]" $(BUILD)/checks/floorplan_bad.txt
 	grep -q "^FAIL  pins on met3 \[\"scan_en \['met2'\]\"\]" $(BUILD)/checks/floorplan_bad.txt
 	grep -q "^FAIL  chain from scan_in\[0\]: 0 scan loads" $(BUILD)/checks/floorplan_bad.txt
+	grep -q "^FAIL  VPWR and VGND of every cell on a supply net (0 nets)" $(BUILD)/checks/floorplan_bad.txt
 	@echo "floorplan-check-bad: the check failed on the bad case, as it must"
 
 # constraints of every mode on the placed netlist

@@ -128,9 +128,13 @@ def read_def(path):
     design["routed_layers"] = routed_layers
 
     special_layers = set()
+    supply = {}
     for statement in def_statements(text, "SPECIALNETS") or []:
         special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        supply[statement.split()[1]] = {(inst, pin) for inst, pin in connections if inst != "PIN"}
     design["special_layers"] = special_layers
+    design["supply"] = supply
 
     blockages = []
     section = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.S | re.M)
@@ -319,6 +323,14 @@ def main():
     shapes = [layer for p in supply for layer in p["layers"]]
     failures.check(bool(shapes) and set(shapes) == {supply_layer},
                    f"{len(shapes)} supply pin shapes on {len(supply)} nets, all on {supply_layer}")
+
+    # every cell on both supplies
+    powered = set().union(*design["supply"].values()) if design["supply"] else set()
+    unpowered = [name for name, c in design["components"].items()
+                 if classes.get(c[0]) == "CORE" and not all(
+                     (name, pin) in powered or ("*", pin) in powered for pin in ("VPWR", "VGND"))]
+    failures.check(bool(design["supply"]) and not unpowered,
+                   f"VPWR and VGND of every cell on a supply net ({len(design['supply'])} nets) {unpowered[:5]}")
 
     # routing layers
     top_layer = need(settings, "MAX_ROUTING_LAYER")
