@@ -39,6 +39,17 @@ $(SECTOR_RESULTS)/2_floorplan.odb: $(SECTOR_RESULTS)/1_synth.odb $(SECTOR_FLOORP
 $(SECTOR_RESULTS)/3_place.odb $(SECTOR_PLACED_DEF) $(SECTOR_PLACED_NETLIST) &: $(SECTOR_RESULTS)/2_floorplan.odb $(SECTOR_PLACE_SCRIPTS)
 	$(call orfs,mor_sector) do-place
 
+# Views of the partition for the top, from the placed database until the
+# routed one exists
+$(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_fast.lib &: \
+    $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/views.tcl constraints/mor_sector.flow.sdc
+	mkdir -p $(SECTOR_VIEWS)
+	for corner in slow fast; do \
+	  MOR_ROOT=$(CURDIR) VIEW_CORNER=$$corner VIEW_DATABASE=$(SECTOR_RESULTS)/3_place.odb VIEW_DIR=$(SECTOR_VIEWS) \
+	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_sector/views.tcl > $(SECTOR_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(SECTOR_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
 # timing at placement
 $(SECTOR_PLACE_REPORT): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/report_place.tcl
 	MOR_ROOT=$(CURDIR) RESULTS_DIR=$(SECTOR_RESULTS) $(LAYOUT) -exit -threads $(THREADS) \
