@@ -11,6 +11,7 @@ SECTOR_PLACED_DEF := $(SECTOR_RESULTS)/3_place.def
 SECTOR_PLACED_NETLIST := $(SECTOR_RESULTS)/3_place.v
 SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
 SECTOR_EQCHECK := $(BUILD)/mor_sector/eqcheck
+SECTOR_VIEWS := $(BUILD)/mor_sector/views
 SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
   flow/common/pins.tcl flow/common/scan.tcl
 SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl \
@@ -35,12 +36,13 @@ include tools/tools.mk
 top-synth: $(TOP_NETLIST)
 sram-lib: $(SRAM_LIB)
 
-.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck
+.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck sector-views
 sector-synth: $(SECTOR_NETLIST)
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
 sector-timing: $(SECTOR_PLACE_REPORT)
 sector-eqcheck: $(SECTOR_EQCHECK)/report.json
+sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_fast.lib
 
 # floorplan and scan targets of the placed partition
 CELL_LEFS := --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef

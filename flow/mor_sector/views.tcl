@@ -1,0 +1,31 @@
+# mor_sector views for the top: the abstract LEF and one corner's Liberty
+# model, from the latest saved database. Run once a corner (VIEW_CORNER slow
+# or fast), because with both corners loaded every model would get the slow
+# clock-to-output.
+
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner $::env(VIEW_CORNER)
+read_liberty $cells/[dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+read_db $::env(VIEW_DATABASE)
+
+# The ports' driving cell would be counted into every arc of the model, so
+# the model is written from the constraints without it.
+set in [open $::env(MOR_ROOT)/constraints/mor_sector.flow.sdc]
+set constraints [regsub -all -line {^set_driving_cell .*$} [read $in] {}]
+close $in
+set view_sdc $::env(VIEW_DIR)/mor_sector_views.sdc
+set out [open $view_sdc w]
+puts $out $constraints
+close $out
+read_sdc $view_sdc
+
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name mor_sector_$corner $::env(VIEW_DIR)/mor_sector_$corner.lib
+
+# The partition routes on met1 to met4, so the abstract blocks those layers
+# over the whole outline; the top crosses it on met5 alone.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/mor_sector.lef
+}
