@@ -69,8 +69,11 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
 
 # rst_n and cfg_rst_n are asserted asynchronously and released through
 # synchronizers of their own clock, so no recovery check against a clock
-# applies. Their paths to the clear pins are bounded by one clk period, the
-# shorter clock, instead.
+# applies. Their paths to the clear pins, and in test mode through the
+# synchronizer bypass to data pins, are bounded by one clk period, the
+# shorter clock, instead. The input delays only give those paths a start.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The resets are aligned to no clock, so they get no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
