@@ -64,24 +64,30 @@ floorplan-check-bad:
 	grep -q "^FAIL  VPWR and VGND of every cell on a supply net (0 nets)" $(BUILD)/checks/floorplan_bad.txt
 	@echo "floorplan-check-bad: the check failed on the bad case, as it must"
 
-# constraints of every mode on the placed netlist
+# constraints of every mode: the partition on its placed netlist, the top on
+# its synthesized netlist with the partition's slow view
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SECTOR_SDCS := constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc constraints/mor_sector.flow.sdc
-check_sdc = CHECK_LIBS="$(SLOW_LIB)" CHECK_NETLIST=$(2) CHECK_TOP=$(1) CHECK_SDC=$(3) \
+TOP_SDCS := constraints/mor_top.func.sdc constraints/mor_top.shift.sdc constraints/mor_top.flow.sdc
+check_sdc = CHECK_LIBS="$(5)" CHECK_NETLIST=$(2) CHECK_TOP=$(1) CHECK_SDC=$(3) \
   CHECK_LOG=$(BUILD)/checks/$(4).log sta -exit -no_init scripts/check_constraints.tcl > $(BUILD)/checks/$(4).txt
+check_sdcs = for sdc in $(3); do \
+    name=$$(basename $$sdc .sdc); \
+    $(call check_sdc,$(1),$(2),$$sdc,$$name,$(4)) || status=1; \
+    grep -E "^(pass|FAIL|check_constraints)" $(BUILD)/checks/$$name.txt; \
+  done
 
 .PHONY: constraints-check constraints-check-bad
-constraints-check: $(SECTOR_PLACED_NETLIST)
+constraints-check: $(SECTOR_PLACED_NETLIST) $(TOP_NETLIST) $(SRAM_LIB) $(SECTOR_VIEWS)/mor_sector_slow.lib
 	mkdir -p $(BUILD)/checks
-	status=0; for sdc in $(SECTOR_SDCS); do \
-	  name=$$(basename $$sdc .sdc); \
-	  $(call check_sdc,mor_sector,$(SECTOR_PLACED_NETLIST),$$sdc,$$name) || status=1; \
-	  grep -E "^(pass|FAIL|check_constraints)" $(BUILD)/checks/$$name.txt; \
-	done; exit $$status
+	status=0; \
+	$(call check_sdcs,mor_sector,$(SECTOR_PLACED_NETLIST),$(SECTOR_SDCS),$(SLOW_LIB)); \
+	$(call check_sdcs,mor_top,$(TOP_NETLIST),$(TOP_SDCS),$(SLOW_LIB) $(SRAM_LIB) $(SECTOR_VIEWS)/mor_sector_slow.lib); \
+	exit $$status
 
 constraints-check-bad: $(SECTOR_PLACED_NETLIST)
 	mkdir -p $(BUILD)/checks
-	! $(call check_sdc,mor_sector,$(SECTOR_PLACED_NETLIST),tests/cases/mor_sector.bad.sdc,constraints_bad)
+	! $(call check_sdc,mor_sector,$(SECTOR_PLACED_NETLIST),tests/cases/mor_sector.bad.sdc,constraints_bad,$(SLOW_LIB))
 	grep -q "port 'in_dta\*' not found" $(BUILD)/checks/constraints_bad.txt
 	grep -q "unconstrained endpoint" $(BUILD)/checks/constraints_bad.txt
 	@echo "constraints-check-bad: the check failed on the bad case, as it must"

@@ -14,10 +14,10 @@ log_end
 set in [open $::env(CHECK_LOG)]
 set text [read $in]
 close $in
+# check_setup reports each finding (unclocked registers, unconstrained
+# endpoints, loops, clocks) as a warning, as does read_sdc for a name that
+# matches nothing.
 set problems [regexp -all -line -inline {^.*(?:Warning|Error).*$} $text]
-foreach finding {"unconstrained endpoint" "unclocked" "no clock" "combinational loop" "multiple clocks"} {
-  if {[string match -nocase "*$finding*" $text]} { lappend problems "check_setup: $finding" }
-}
 
 foreach line $problems { puts "FAIL  $line" }
 if {[llength $problems]} {
