@@ -41,10 +41,11 @@ $(SECTOR_RESULTS)/3_place.odb $(SECTOR_PLACED_DEF) $(SECTOR_PLACED_NETLIST) &: $
 
 # Views of the partition for the top, from the placed database until the
 # routed one exists
-$(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_fast.lib &: \
+$(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_typical.lib \
+    $(SECTOR_VIEWS)/mor_sector_fast.lib &: \
     $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/views.tcl constraints/mor_sector.flow.sdc
 	mkdir -p $(SECTOR_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  MOR_ROOT=$(CURDIR) VIEW_CORNER=$$corner VIEW_DATABASE=$(SECTOR_RESULTS)/3_place.odb VIEW_DIR=$(SECTOR_VIEWS) \
 	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_sector/views.tcl > $(SECTOR_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(SECTOR_VIEWS)/$$corner.log; exit 1; }; \
