@@ -42,7 +42,8 @@ sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
 sector-timing: $(SECTOR_PLACE_REPORT)
 sector-eqcheck: $(SECTOR_EQCHECK)/report.json
-sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_fast.lib
+sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_typical.lib \
+  $(SECTOR_VIEWS)/mor_sector_fast.lib
 
 # floorplan and scan targets of the placed partition
 CELL_LEFS := --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef

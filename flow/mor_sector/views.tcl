@@ -1,11 +1,16 @@
 # mor_sector views for the top: the abstract LEF and one corner's Liberty
-# model, from the latest saved database. Run once a corner (VIEW_CORNER slow
-# or fast), because with both corners loaded every model would get the slow
-# clock-to-output.
+# model, from the latest saved database. Run once a corner (VIEW_CORNER slow,
+# typical or fast), because with several corners loaded every model would
+# get the slow clock-to-output.
 
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(VIEW_CORNER)
-read_liberty $cells/[dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+set libraries {
+  slow sky130_fd_sc_hd__ss_100C_1v60.lib
+  typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+read_liberty $cells/[dict get $libraries $corner]
 read_db $::env(VIEW_DATABASE)
 
 # The ports' driving cell would be counted into every arc of the model, so
