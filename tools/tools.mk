@@ -51,6 +51,13 @@ $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEW
 	    || { tail -20 $(SECTOR_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
+# global route probe of the placed partition
+$(SECTOR_ROUTE_PROBE): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/route_probe.tcl
+	mkdir -p $(@D)
+	MOR_ROOT=$(CURDIR) RESULTS_DIR=$(SECTOR_RESULTS) PROBE_DIR=$(@D) $(LAYOUT) -exit -threads $(THREADS) \
+	  flow/mor_sector/route_probe.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
+	grep -E "GRT-9010|GRT-9011|^wns|^tns" $@; grep -A8 "Final congestion report" $@
+
 # timing at placement
 $(SECTOR_PLACE_REPORT): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/report_place.tcl
 	MOR_ROOT=$(CURDIR) RESULTS_DIR=$(SECTOR_RESULTS) $(LAYOUT) -exit -threads $(THREADS) \
