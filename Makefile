@@ -1,5 +1,9 @@
 # Muon overlap resolver: synthesis, layout and checks
 
+# A target that a failed command leaves behind is removed, so that no
+# half-written report or netlist passes for a result.
+.DELETE_ON_ERROR:
+
 BUILD := build
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
@@ -12,6 +16,7 @@ SECTOR_PLACED_NETLIST := $(SECTOR_RESULTS)/3_place.v
 SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
 SECTOR_EQCHECK := $(BUILD)/mor_sector/eqcheck
 SECTOR_VIEWS := $(BUILD)/mor_sector/views
+SECTOR_ROUTE_PROBE := $(BUILD)/mor_sector/route_probe/route_probe.txt
 SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
   flow/common/pins.tcl flow/common/scan.tcl
 SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl \
@@ -36,11 +41,12 @@ include tools/tools.mk
 top-synth: $(TOP_NETLIST)
 sram-lib: $(SRAM_LIB)
 
-.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck sector-views
+.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck sector-views sector-route-probe
 sector-synth: $(SECTOR_NETLIST)
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
 sector-timing: $(SECTOR_PLACE_REPORT)
+sector-route-probe: $(SECTOR_ROUTE_PROBE)
 sector-eqcheck: $(SECTOR_EQCHECK)/report.json
 sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_typical.lib \
   $(SECTOR_VIEWS)/mor_sector_fast.lib
