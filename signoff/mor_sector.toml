@@ -1,0 +1,48 @@
+include = "signoff/mor_sector.limits.toml"
+design = "designs/mor_sector.json"
+
+[files]
+synth = "build/mor_sector/synth/mor_sector.v"
+def = "build/mor_sector/flow/results/sky130hd/mor_sector/base/6_final.def"
+gds = "build/mor_sector/flow/results/sky130hd/mor_sector/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mor_sector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mor_sector.shift.sdc"]
+
+# partition budgets: the link reaches the west pins by 6.5 ns, and the top's
+# cycle 8 to the SRAM pins starts at the east pins
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "thr_*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched after global placement"
+
+# the top's SRAMs stand in the bench around the partition
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
