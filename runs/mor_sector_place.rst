@@ -83,10 +83,35 @@ placement was run again without it, on the same netlist:
      - 0.871 ns
      - 0.792 ns
 
+Routability
+-----------
+
+``make sector-route-probe`` routed the placed partition globally on met1 to
+met4 with the platform's 0.2 adjustment. The routes use 47% of the tracks
+and leave 7 tracks of overflow on 6 gcell edges, all within the real
+capacity:
+
+::
+
+   met1   44.06%    met2   48.05%    met3   61.24%    met4   32.65%
+   Tightest area (69.0, 138.0) (96.6, 165.6) um: 105% of what detailed
+   routing can fill; 2.1% of the die is above 100%.
+
+The tightest area lies behind the middle of the west edge, where the
+control inputs and the clock enter. Worst setup slack on the routes'
+estimate is 0.713 ns.
+
 Other results
 -------------
 
 The four scan chains hold 572, 573, 573 and 573 flops and the floorplan
 check passed. The placed netlist was proved equivalent to the RTL register
-by register with ``scan_en`` held at 0. Routing congestion, the clock tree,
-hold at the fast corner and IR drop were not looked at in this run.
+by register with ``scan_en`` held at 0.
+
+The supply check, added to the floorplan check after this run, found the
+108 spare cells without VPWR and VGND, because they are made after the
+grid's global connection. The hook now connects them, and the repeated
+placement gave a worst slack of 0.794 ns.
+
+The clock tree, detailed routing, hold at the fast corner and IR drop were
+not looked at in this run.
