@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the level's flow settings to the floorplan and scan targets."""
+"""Holds a placed DEF and the level's flow settings to the floorplan and scan targets.
+
+The targets are read from the level's config.mk: DIE_AREA, CORE_AREA,
+MAX_ROUTING_LAYER and the MOR_ settings that follow them there."""
 
 import argparse
 import fnmatch
@@ -181,12 +184,14 @@ def derive(area, utilization, aspect, margin):
 
 
 # scan chains: from each scan input through SCD and Q pins, and through any
-# buffers that repair put in, to the matching scan output
+# buffers that repair put in, to the matching scan output. A hardened block
+# on the way is entered at its scan_in[k] pin and left at its scan_out[k].
 
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*")
+BLOCK_SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
 
 
-def trace_chains(design, scan_inputs, scan_outputs, failures):
+def trace_chains(design, classes, scan_inputs, scan_outputs, skip, failures):
     components = design["components"]
     loads = {}
     drives = {}
@@ -202,18 +207,22 @@ def trace_chains(design, scan_inputs, scan_outputs, failures):
         found = []
         for inst, pin in loads.get(net, []):
             master = components.get(inst, ("",))[0]
+            block_pin = BLOCK_SCAN_IN.fullmatch(pin)
             if pin == "SCD":
-                found.append(("flop", inst))
+                found.append(("flop", inst, "Q"))
+            elif classes.get(master) == "BLOCK" and block_pin:
+                found.append(("block", inst, f"scan_out[{block_pin.group(1)}]"))
             elif BUFFER.fullmatch(master) and pin == "A" and inst not in seen:
                 seen.add(inst)
                 found.extend(next_links(drives.get((inst, "X")), seen))
         for name, pins in design["pins"].items():
             if name in scan_outputs and pins[0]["net"] == net:
-                found.append(("port", name))
+                found.append(("port", name, None))
         return found
 
     in_chains = set()
     lengths = []
+    through_blocks = False
     for scan_in, scan_out in zip(scan_inputs, scan_outputs):
         net = port_net.get(scan_in)
         length = 0
@@ -222,23 +231,34 @@ def trace_chains(design, scan_inputs, scan_outputs, failures):
             if len(links) != 1:
                 failures.check(False, f"chain from {scan_in}: {len(links)} scan loads after {length} flops")
                 break
-            kind, name = links[0]
+            kind, name, output = links[0]
             if kind == "port":
                 failures.check(name == scan_out, f"chain {scan_in} -> {name} ({length} flops), expected {scan_out}")
                 break
-            if name in in_chains:
+            key = (name, output)
+            if key in in_chains:
                 failures.check(False, f"chain from {scan_in} meets {name} a second time")
                 break
-            in_chains.add(name)
-            length += 1
-            net = drives.get((name, "Q")) or drives.get((name, "Q_N"))
+            in_chains.add(key)
+            if kind == "flop":
+                length += 1
+                net = drives.get((name, "Q")) or drives.get((name, "Q_N"))
+            else:
+                through_blocks = True
+                net = drives.get((name, output))
         lengths.append(length)
 
-    scan_flops = {name for name, c in components.items()
-                  if re.match(r"sky130_fd_sc_hd__sdf", c[0]) and not name.startswith("spare_")}
-    failures.check(scan_flops == in_chains,
-                   f"every scan flop in one chain ({len(in_chains)} of {len(scan_flops)}, lengths {lengths})")
-    if lengths:
+    flops = {name for name, c in components.items()
+             if re.match(r"sky130_fd_sc_hd__s?df", c[0]) and not name.startswith("spare_")}
+    scan_flops = {name for name in flops if components[name][0].startswith("sky130_fd_sc_hd__sdf")}
+    plain = sorted(name for name in flops - scan_flops if not any(fnmatch.fnmatchcase(name, p) for p in skip))
+    failures.check(not plain, f"every flop a scan flop but those of MOR_SCAN_SKIP {plain[:5]}")
+    chained = {name for name, output in in_chains if output == "Q"}
+    failures.check(scan_flops == chained,
+                   f"every scan flop in one chain ({len(chained)} of {len(scan_flops)}, lengths {lengths})")
+    if through_blocks:
+        print("note  chain balance not judged: the chains pass through hardened blocks, whose lengths the DEF lacks")
+    elif lengths:
         failures.check(max(lengths) - min(lengths) <= 1, "chains balanced within one flop")
 
 
@@ -398,7 +418,7 @@ def main():
     scan_outputs = [n.replace("scan_in", "scan_out") for n in scan_inputs]
     chains = int(need(settings, "MOR_SCAN_CHAINS"))
     failures.check(len(scan_inputs) == chains, f"{len(scan_inputs)} scan inputs for {chains} chains")
-    trace_chains(design, scan_inputs, scan_outputs, failures)
+    trace_chains(design, classes, scan_inputs, scan_outputs, skip, failures)
 
     if failures.items:
         print(f"check_floorplan: {len(failures.items)} failed")
