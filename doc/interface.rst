@@ -302,7 +302,8 @@ Register port
      - high for one ``cfg_clk`` cycle when the access is done
    * - ``cfg_rdata[31:0]``
      - out
-     - read data, valid while ``cfg_ack`` is high; zero for a write
+     - read data while ``cfg_ack`` is high, zero for a write and in every
+       other cycle
 
 All register port signals are sampled and driven on the rising edge of
 ``cfg_clk``. The master holds ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable
