@@ -70,7 +70,7 @@ $(SECTOR_PLACE_REPORT): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/report_pla
 # real folder with its inputs one folder below.
 SLOW_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(SECTOR_EQCHECK)/report.json: $(SECTOR_PLACED_NETLIST) $(SECTOR_RTL) $(SECTOR_NETLIST) tools/mor_sector.eqcheck.yaml scripts/drop_ports.py
+$(SECTOR_EQUIV)/report.json: $(SECTOR_PLACED_NETLIST) $(SECTOR_RTL) $(SECTOR_NETLIST) tools/mor_sector.eqcheck.yaml scripts/drop_ports.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(SYNTHESIS) ref --top mor_sector --lib $(SLOW_CELLS) --remove-port scan_out \
 	  --findings $(@D)/in/ref.found -o $(@D)/in/ref.v $(SECTOR_RTL) > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
