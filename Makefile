@@ -14,7 +14,7 @@ SECTOR_RESULTS := $(BUILD)/mor_sector/flow/results/sky130hd/mor_sector/base
 SECTOR_PLACED_DEF := $(SECTOR_RESULTS)/3_place.def
 SECTOR_PLACED_NETLIST := $(SECTOR_RESULTS)/3_place.v
 SECTOR_PLACE_REPORT := $(BUILD)/mor_sector/place_timing.txt
-SECTOR_EQCHECK := $(BUILD)/mor_sector/eqcheck
+SECTOR_EQUIV := $(BUILD)/mor_sector/equiv
 SECTOR_VIEWS := $(BUILD)/mor_sector/views
 SECTOR_ROUTE_PROBE := $(BUILD)/mor_sector/route_probe/route_probe.txt
 SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.tcl flow/mor_sector/pdn.tcl \
@@ -41,13 +41,13 @@ include tools/tools.mk
 top-synth: $(TOP_NETLIST)
 sram-lib: $(SRAM_LIB)
 
-.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-eqcheck sector-views sector-route-probe
+.PHONY: sector-synth sector-floorplan sector-place sector-timing sector-equiv sector-views sector-route-probe
 sector-synth: $(SECTOR_NETLIST)
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
 sector-timing: $(SECTOR_PLACE_REPORT)
 sector-route-probe: $(SECTOR_ROUTE_PROBE)
-sector-eqcheck: $(SECTOR_EQCHECK)/report.json
+sector-equiv: $(SECTOR_EQUIV)/report.json
 sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_typical.lib \
   $(SECTOR_VIEWS)/mor_sector_fast.lib
 

@@ -2,7 +2,7 @@ mor_sector: first placement at full size
 ========================================
 
 This run fixed the partition's outline and showed which pipeline stage is
-deepest. It ran ``make sector-synth sector-place sector-timing sector-eqcheck
+deepest. It ran ``make sector-synth sector-place sector-timing sector-equiv
 floorplan-check`` on the sector RTL of commit 6aafe13 at ``SLOTS = 8``, with
 8 threads. Timing is at ss_100C_1v60 with ideal clocks, 5% derates and
 0.375 ns setup uncertainty, on wires estimated from placement. Nothing was
