@@ -23,17 +23,26 @@ load_ff = 10
 
 [[timing.port]]
 name = "in_*"
-modes = ["func"]
 input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "thr_*"
-modes = ["func"]
 input_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "out_*"
-modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.0, 6.0]
 
 [[inserted]]
