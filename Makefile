@@ -106,3 +106,8 @@ runs/mor_sector_place.png: $(SECTOR_PLACED_DEF) flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(SECTOR_PLACED_DEF) IMAGE_PNG=$@ \
 	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef" \
 	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/mor_sector/image.log 2>&1 || { tail -20 $(BUILD)/mor_sector/image.log; exit 1; }
+
+# continuous integration: the test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps its log, and ends with the count of steps passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s)"
+        tail -25 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# reference model and its vectors
+step model-test python3 -m unittest discover -s model
+step vectors-current bash -c "python3 model/gen_cases.py --out $logs/cases && diff -r -x floorplan_bad -x '*.sdc' $logs/cases tests/cases"
+
+# function at both levels: sources, bench, coverage, mutants
+step sector-function signoff run signoff/mor_sector.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector"
+step top-function signoff run signoff/mor_top.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_top"
+
+# partition flow through placement, its constraints, floorplan and proof
+step sector-place make sector-place sector-timing
+step constraints make constraints-check constraints-check-bad
+step floorplan make floorplan-check floorplan-check-bad
+step sector-equivalence make sector-equiv
+
+# early sign-off of both levels
+step sector-early bash -c "make sector-place && signoff run signoff/mor_sector.toml --early build/mor_sector/flow/results/sky130hd/mor_sector/base/3_place.def"
+step top-early bash -c "make top-synth sector-views && signoff run signoff/mor_top.toml --early build/mor_top/synth/mor_top.v"
+
+for name in "${failures[@]}"; do
+    echo "failed: $name (log in $logs/$name.log)"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
