@@ -165,6 +165,8 @@ module tb_mor_top;
   int cfg_posedges = 0;
   int core_active_from = 1 << 30;
   realtime rst_rise_time = 0;
+  realtime rst_fall_time = 0;
+  realtime cfg_edge_time = 0;
   bit judge_results = 1'b0;
   bit judge_cfg = 1'b0;
 
@@ -210,6 +212,7 @@ module tb_mor_top;
 
   always @(posedge cfg_clk) begin
     cfg_posedges++;
+    cfg_edge_time = $realtime;
     if (!rst_n || !cfg_rst_n) judge_cfg = 1'b1;
   end
 
@@ -266,6 +269,7 @@ module tb_mor_top;
 
   always @(negedge rst_n) begin
     fall_posedges = posedges;
+    rst_fall_time = $realtime;
     for (int slot = 0; slot < 64; slot++) slot_kind[slot] = SlotZero;
     accept_mode = AcceptNo;
     pause_state = PauseSet;
@@ -538,6 +542,8 @@ module tb_mor_top;
           fail("cfg_ack while the core leaves reset");
       end else if (cfg_ack !== 1'b0) begin
         fail("cfg_ack unknown");
+      end else if (cfg_rdata !== '0 && rst_fall_time <= cfg_edge_time) begin
+        fail($sformatf("cfg_rdata %08x outside an acknowledge", cfg_rdata));
       end
     end
     ack_previous = cfg_ack === 1'b1;
@@ -1013,8 +1019,10 @@ module tb_mor_top;
     reg_write(AddrThresh, 32'h0);
     reg_write(AddrStatus, 32'h0000_0004);
     status_check(paused);
+    reg_write(AddrStatus, 32'h0000_0004);
     inject_missing = 1'b1;
     wait_cycles(8);
+    status_check(paused);
     reg_write(AddrStatus, 32'h0000_0000);
     status_check(paused);
     reg_write(AddrStatus, 32'h0000_0006);
@@ -1244,6 +1252,7 @@ module tb_mor_top;
   task automatic run_resets_transfer();
     logic [31:0] rdata;
     bit done_before;
+    int first_done;
     int paused;
     logic [15:0] address;
     logic [7:0] old_value;
@@ -1253,8 +1262,11 @@ module tb_mor_top;
     load_vectors("resets");
 
     // DR-4: rst_n in each clk cycle of a THRESH read; the read is taken again
-    // after the reset and acknowledged once, with the value after the reset
-    for (int offset = 0; offset < 48; offset++) begin
+    // after the reset and acknowledged once, with the value after the reset.
+    // The sweep goes on for some cycles after the acknowledge, while the core
+    // still waits for the request to drop.
+    first_done = -1;
+    for (int offset = 0; offset < 64; offset++) begin
       ensure_paused();
       reg_write(AddrThresh, 32'h0000_0305);
       access_cut(1'b0, AddrThresh, 32'h0, 1, offset, rdata, done_before);
@@ -1262,11 +1274,10 @@ module tb_mor_top;
         fail($sformatf("THRESH read done before rst_n gave %08x", rdata));
       if (!done_before && rdata !== ThreshDefault)
         fail($sformatf("THRESH read cut by rst_n at clk cycle %0d gave %08x", offset, rdata));
-      if (done_before) begin
-        $display("rst_n in a THRESH read: cut in clk cycles 0 to %0d, done before it from %0d", offset - 1, offset);
-        break;
-      end
+      if (done_before && first_done < 0) first_done = offset;
+      if (first_done >= 0 && offset >= first_done + 8) break;
     end
+    $display("rst_n in a THRESH read: cut in clk cycles 0 to %0d, done before it from %0d", first_done - 1, first_done);
 
     // DR-5: rst_n in each clk cycle of a TABLE write, with guard entries one
     // address bit away from the written one
@@ -1274,7 +1285,8 @@ module tb_mor_top;
     for (int sector = 0; sector < 4; sector++)
       for (int bit_number = 0; bit_number < 10; bit_number++)
         reg_write(table_address(sector, 'h155 ^ (1 << bit_number)), rand32());
-    for (int offset = 0; offset < 40; offset++) begin
+    first_done = -1;
+    for (int offset = 0; offset < 64; offset++) begin
       ensure_paused();
       address = table_address(offset % 4, 'h155);
       old_value = 8'(rand32());
@@ -1284,11 +1296,10 @@ module tb_mor_top;
       wait_paused();
       table_shadow[offset % 4]['h155] = {1'b1, new_value};
       table_expect(offset % 4, 'h155, $sformatf("TABLE write cut by rst_n at clk cycle %0d", offset));
-      if (done_before) begin
-        $display("rst_n in a TABLE write: cut in clk cycles 0 to %0d, done before it from %0d", offset - 1, offset);
-        break;
-      end
+      if (done_before && first_done < 0) first_done = offset;
+      if (first_done >= 0 && offset >= first_done + 8) break;
     end
+    $display("rst_n in a TABLE write: cut in clk cycles 0 to %0d, done before it from %0d", first_done - 1, first_done);
     for (int sector = 0; sector < 4; sector++)
       for (int bit_number = 0; bit_number < 10; bit_number++)
         table_expect(sector, 'h155 ^ (1 << bit_number), "TABLE entry beside writes cut by rst_n");
