@@ -74,6 +74,7 @@
   "spec": "doc/interface.rst",
   "model": "model/mor_model.py",
   "macros": [
+    "mor_sector",
     "sky130_sram_1kbyte_1rw1r_8x1024_8"
   ],
   "platform": "sky130hd",
