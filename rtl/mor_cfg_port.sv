@@ -51,7 +51,9 @@ module mor_cfg_port (
   logic take;
   logic finish;
 
-  assign take = cfg_req & ~req_level & ~waiting & ~done;
+  // Nothing is taken while this side is in reset, so the held request can
+  // change only after the reset has ended and the core has let go of it.
+  assign take = port_rst_n & cfg_req & ~req_level & ~waiting & ~done;
   assign finish = req_level & done;
 
   always_ff @(posedge cfg_clk or negedge port_rst_n) begin
