@@ -1,0 +1,34 @@
+# mor_top: layout targets through placement
+
+TOP_FLOW_DIR := $(BUILD)/mor_top/flow
+TOP_RESULTS := $(TOP_FLOW_DIR)/results/sky130hd/mor_top/base
+TOP_REPORTS := $(TOP_FLOW_DIR)/reports/sky130hd/mor_top/base
+TOP_SRAM_LEF := $(BUILD)/mor_top/sram/$(SRAM).lef
+TOP_SECTOR_VIEWS ?= $(BUILD)/mor_sector/views
+TOP_SECTOR_LEF := $(TOP_SECTOR_VIEWS)/mor_sector.lef
+TOP_VIEWS := $(TOP_SRAM_LEF) $(SRAM_LIB) $(TOP_SECTOR_LEF) $(TOP_SECTOR_VIEWS)/mor_sector_slow.lib \
+  $(TOP_SECTOR_VIEWS)/mor_sector_fast.lib
+TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
+TOP_PLACE_REPORT := $(BUILD)/mor_top/place_timing.txt
+TOP_CONGESTION_REPORT := $(BUILD)/mor_top/place_congestion.txt
+TOP_FLOORPLAN_SCRIPTS := flow/mor_top/config.mk flow/mor_top/floorplan.tcl flow/mor_top/macro_place.tcl \
+  flow/mor_top/pins.tcl flow/mor_top/tapcell.tcl flow/mor_top/regions.tcl flow/mor_top/pdn.tcl \
+  flow/mor_top/supply_pins.tcl flow/common/scan.tcl
+TOP_PLACE_SCRIPTS := flow/mor_top/blockages.tcl flow/mor_top/sram_buffers.tcl flow/mor_top/place_repair.tcl
+
+# The SRAM's LEF with gate areas on its inputs, for the antenna rules
+$(TOP_SRAM_LEF): $(SRAM_LEF) flow/mor_top/sram_lef.py
+	python3 flow/mor_top/sram_lef.py $< $@
+
+.PHONY: top-floorplan top-place top-timing top-congestion top-image
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_PLACED_DEF)
+top-timing: $(TOP_PLACE_REPORT)
+top-congestion: $(TOP_CONGESTION_REPORT)
+top-image: runs/mor_top_place.png
+
+# layout picture of the placed top
+runs/mor_top_place.png: $(TOP_PLACED_DEF) flow/mor_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(TOP_PLACED_DEF) IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(TOP_SRAM_LEF) $(TOP_SECTOR_LEF)" \
+	  openroad -exit -no_init flow/mor_top/picture.tcl > $(BUILD)/mor_top/image.log 2>&1 || { tail -20 $(BUILD)/mor_top/image.log; exit 1; }
