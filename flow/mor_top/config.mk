@@ -37,7 +37,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The core's height holds the SRAM column: four rows of 446.46 um, channels
-# of 71.04, 84.84 and 71.04 um between them and about 62.6 um above and
+# of 71.04, 84.84 and 71.04 um between them, 65.66 um above and 59.50 um
 # below (2137.92 um). The middle channel is the widest because partitions 1
 # and 2 face it. From west to east the core holds the 25 um link strip, a
 # partition, the 100 um gap to copy A, both copies with their 70 um channel
