@@ -14,27 +14,46 @@ written from its placed database (707.48 x 361.76 um).
 Result
 ------
 
-The placed top has 23,002 cells (4,215 flops) on 242,703 um2 plus 26,077
-taps, 13.6% of the core left free by the macros. Global routing of the
-placement leaves 8 tracks of overflow, and no path fails:
+The last run started from empty build folders. The placed top has 22,769
+cells (4,215 flops) on 242,071 um2 plus 26,077 taps, 13.5% of the core left
+free by the macros. Global routing of the placement leaves 67 tracks of
+overflow, and no path fails:
 
 ::
 
-   setup WNS 0.721 ns, TNS 0.000 ns
-   hold WNS 0.170 ns, TNS 0.000 ns
-   worst                      0.721  test_mode -> u_result.res_data[121]/RESET_B
-   link_input                 4.539  sl_first -> u_sector0/in_first
-   partition_to_sram          7.651  u_sector3/out_index[26] -> u_lookup3.u_sram_b.u_macro/addr0[6]
-   sram_to_capture            3.046  u_lookup2.u_sram_b.u_macro/dout0[2] -> u_lookup2.capture[2][23]/D
-   sort_stages                1.489  u_sort.beat1[10][21] -> u_sort.sector_list[2][81]/D
-   result_output              3.862  u_result.res_data[102] -> res_data[102]
-   SRAM dout pins: worst load 15.7 fF, farthest load 76.4 um
+   setup WNS 1.114 ns, TNS 0.000 ns
+   hold WNS 0.167 ns, TNS 0.000 ns
+   worst                      1.114  test_mode -> u_result.res_data[65]/RESET_B
+   link_input                 4.374  sl_first -> u_sector0/in_first
+   partition_to_sram          7.516  u_sector2/out_index[28] -> u_lookup2.u_sram_b.u_macro/addr0[8]
+   sram_to_capture            3.272  u_lookup3.u_sram_a.u_macro/dout0[7] -> u_lookup3.capture[0][28]/D
+   sort_stages                1.522  u_sort.beat0[11][21] -> u_sort.sector_list[2][28]/D
+   result_output              3.716  u_result.res_data[108] -> res_data[108]
+   register_port_in           2.445  cfg_rst_n -> u_cfg_port.held_addr[9]/D
+   SRAM dout pins: worst load 15.6 fF, farthest load 77.0 um
    electrical: 0 slew, 0 capacitance, 0 fanout violations
 
 The worst path is the test-mode bypass of the result registers' reset,
-which the flow times at the functional period. The early sign-off run on
-the placed DEF passed its lock, constrained, exceptions, sdc and tap checks
-(SIGNOFF PARTIAL).
+which the flow times at the functional period. Each new set of partition
+views moves these figures: the set before gave 0.721 ns and 8 tracks. The
+early sign-off run on the placed DEF passed its lock, constrained,
+exceptions, sdc and tap checks (SIGNOFF PARTIAL).
+
+.. list-table:: Make targets, 4 threads, from empty build folders
+   :header-rows: 1
+
+   * - Target
+     - Time
+   * - ``top-floorplan``
+     - 14 s
+   * - ``top-place``
+     - 48 s
+   * - ``top-timing``
+     - 2 s
+   * - ``top-congestion``
+     - 6 s
+   * - ``top-image``
+     - 4 s
 
 .. image:: mor_top_place.png
    :width: 600
@@ -73,7 +92,7 @@ provisional abstract. Partitions 1 and 2 then face the middle SRAM channel,
 and it overflowed by 1,203 tracks along its length. Its pitch grew from
 517.5 to 531.3 um (an 84.84 um channel) at the cost of the outer channels,
 which serve two lanes each. The run after the partition's views and the top
-netlist were rebuilt gave the result above.
+netlist were rebuilt gave 8 tracks, and the last run the result above.
 
 .. list-table:: Global route overflow of the placed top (tracks)
    :header-rows: 1
@@ -114,6 +133,10 @@ netlist were rebuilt gave the result above.
      - 84.84 um middle channel, rebuilt netlist and views
      - 8
      - 102%
+   * - 22
+     - the same, from empty build folders, newer partition views
+     - 67
+     - 106%
 
 Setup repair on the placement left 12 slew and one load violation behind
 its new buffers. The electrical repair that mends them took the test-mode
