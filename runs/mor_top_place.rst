@@ -8,7 +8,7 @@ and ``make top-congestion`` with 4 threads on the top netlist of
 on wires estimated from placement, so every SRAM figure is an estimate.
 Nothing was routed in detail and no clock tree was built. Runs 1 to 18 used a
 provisional abstract of the partition (776 x 397 um, timed by its port
-budgets, never committed). Runs 19 to 21 used the partition's own views,
+budgets, never committed). Runs 19 to 22 used the partition's own views,
 written from its placed database (707.48 x 361.76 um).
 
 Result
