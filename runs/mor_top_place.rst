@@ -142,6 +142,16 @@ Setup repair on the placement left 12 slew and one load violation behind
 its new buffers. The electrical repair that mends them took the test-mode
 reset path to -0.308 ns, so a last setup pass follows it (run 18).
 
+Checks seen to fail
+-------------------
+
+The macro placement stopped on a 10 um link strip (``macro_place: u_sector0
+leaves a strip of 10.12 um to the core edge; place it flush``) and on an
+SRAM row pitch of 517.0 um (``not a multiple of the 6.9 um grid``). The
+timing report stopped on a path group that matched no path, with the
+provisional constraints that had no crossing bound, and ``sram_lef.py``
+refused a LEF that already carries gate areas and one without input pins.
+
 Not checked
 -----------
 

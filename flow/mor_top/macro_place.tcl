@@ -104,7 +104,7 @@ foreach inst [concat $sectors $srams] {
   }
   foreach gap [list $west_gap $east_gap] {
     if {$gap > 0 && $gap < 14 + $::env(MOR_MACRO_HALO)} {
-      error "macro_place: [$inst getName] leaves a strip of $gap um to the core edge; place it flush"
+      error [format "macro_place: %s leaves a strip of %.2f um to the core edge; place it flush" [$inst getName] $gap]
     }
   }
 }
