@@ -111,3 +111,189 @@ runs/mor_sector_place.png: $(SECTOR_PLACED_DEF) flow/common/image.tcl
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Project checks beside sign-off: scan shift, four-state reset, flat
+# timing across both levels, and the targets that sign-off does not measure
+CHECKS := $(BUILD)/checks_own
+CHECK_TOP_RESULTS := $(BUILD)/mor_top/flow/results/sky130hd/mor_top/base
+CHECK_LEF_FILES := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
+
+include tools/checks.mk
+
+# The checks read other steps' outputs and never rebuild them, so that a
+# check cannot start a layout run. A missing input fails the check.
+need = for file in $(1); do [ -f $$file ] || { echo "FAIL  $$file is missing"; exit 1; }; done
+
+# The placed netlists until the routed ones exist; give the final ones with
+# SCAN_SECTOR_NETLIST and SCAN_TOP_NETLIST. The chain file is the stitcher's
+# order, compared flop by flop. SCAN_EXIT_EDGES counts clk edges between the
+# fall of rst_n and the fall of test_mode at the end of the top's run.
+SCAN_SECTOR_NETLIST ?= $(SECTOR_PLACED_NETLIST)
+SCAN_SECTOR_CHAINS ?= $(SECTOR_RESULTS)/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/3_place.v
+SCAN_TOP_CHAINS ?=
+SCAN_EXIT_EDGES ?= 0
+
+# $(1) level, $(2) folder, $(3) netlists, $(4) chain file, $(5) plusargs
+scan_run = rm -rf $(CHECKS)/$(2) && mkdir -p $(CHECKS)/$(2) && status=0; \
+  python3 scripts/scan_chains.py --top mor_$(1) $(if $(4),--chain-file $(4)) --out $(CHECKS)/$(2)/chains.svh \
+    $(3) > $(CHECKS)/$(2)/chains.txt || status=1; \
+  cat $(CHECKS)/$(2)/chains.txt; \
+  $(call check_sim,scan_shift_$(1),$(CHECKS)/$(2),$(3),$(5)) || status=1; \
+  grep -E "^(pass|FAIL|SCAN)" $(CHECKS)/$(2)/sim.log || tail -20 $(CHECKS)/$(2)/sim.log; \
+  grep -q "^SCAN PASS" $(CHECKS)/$(2)/sim.log || status=1
+
+.PHONY: scan-sim scan-sim-sector scan-sim-top scan-sim-bad
+scan-sim: scan-sim-sector scan-sim-top
+
+scan-sim-sector:
+	$(call need,$(SCAN_SECTOR_NETLIST) $(SCAN_SECTOR_CHAINS))
+	$(call scan_run,sector,scan_sector,$(SCAN_SECTOR_NETLIST),$(SCAN_SECTOR_CHAINS)); exit $$status
+
+scan-sim-top:
+	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_SECTOR_NETLIST) $(SCAN_TOP_CHAINS))
+	$(call scan_run,top,scan_top,$(SCAN_TOP_NETLIST) $(SCAN_SECTOR_NETLIST),$(SCAN_TOP_CHAINS),+exit_edges=$(SCAN_EXIT_EDGES)); \
+	  exit $$status
+
+# Chain 1 of the case is one flop short of its chain file and chain 2 is cut
+# before its output; both the trace and the simulation must fail on them.
+scan-sim-bad:
+	$(call scan_run,sector,scan_bad,tests/cases/scan_sim_bad/mor_sector.v,tests/cases/scan_sim_bad/scan_chains.txt); \
+	  [ $$status -ne 0 ]
+	grep -q "^FAIL  chain scan_in\[1\] -> scan_out\[1\], 2 flops, the chain file lists 3" $(CHECKS)/scan_bad/chains.txt
+	grep -q "^FAIL  chain scan_in\[2\]: 0 scan loads after 3 flops" $(CHECKS)/scan_bad/chains.txt
+	grep -q "^FAIL  chain 1: .* wrong at scan_out\[1\] for a length of 3" $(CHECKS)/scan_bad/sim.log
+	grep -q "^FAIL  chain 2: .* wrong at scan_out\[2\] for a length of 3" $(CHECKS)/scan_bad/sim.log
+	grep -q "^pass  chain 3: 64 bits reached scan_out\[3\] after exactly 3 edges" $(CHECKS)/scan_bad/sim.log
+	@echo "scan-sim-bad: the check failed on the bad case, as it must"
+
+# Four-state run of the top: RTL until the netlists exist
+FOUR_STATE_SOURCES ?= $(TOP_RTL)
+
+four_state_run = rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1) && status=0; \
+  $(call check_sim,four_state_top,$(CHECKS)/$(1),$(2)) || status=1; \
+  grep -E "^(FAIL|FOUR-STATE|[0-9]+ clk)" $(CHECKS)/$(1)/sim.log || tail -20 $(CHECKS)/$(1)/sim.log; \
+  grep -q "^FOUR-STATE PASS" $(CHECKS)/$(1)/sim.log || status=1
+
+.PHONY: four-state four-state-bad
+four-state:
+	$(call need,$(FOUR_STATE_SOURCES))
+	$(call four_state_run,four_state,$(FOUR_STATE_SOURCES)); exit $$status
+
+# The case takes the reset off mor_schedule's token register.
+four-state-bad:
+	rm -rf $(CHECKS)/four_state_bad_rtl && mkdir -p $(CHECKS)/four_state_bad_rtl
+	cp $(TOP_RTL) $(CHECKS)/four_state_bad_rtl
+	patch -s -d $(CHECKS)/four_state_bad_rtl -p1 < tests/cases/four_state_bad/mor_schedule.patch
+	$(call four_state_run,four_state_bad,$(CHECKS)/four_state_bad_rtl/*.sv); [ $$status -ne 0 ]
+	grep -q "^FAIL  res_first is x" $(CHECKS)/four_state_bad/sim.log
+	@echo "four-state-bad: the check failed on the bad case, as it must"
+
+# Flat timing. CHECK_STAGE=placed times the placed netlists with wire
+# estimates and ideal clocks; CHECK_STAGE=final reads the final netlists and
+# each corner's extracted SPEF. In a SPEF path, CORNER stands for the corner
+# (ss_100C_1v60) and SPEED for its kind (slow).
+CHECK_STAGE ?= placed
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_MODES := func shift
+FLAT_SRAM_LIB ?= $(SRAM_LIB)
+ifeq ($(CHECK_STAGE),final)
+FLAT_PARASITICS := extracted
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/mor_top/layout/final.v
+FLAT_SECTOR_NETLIST ?= $(BUILD)/signoff/mor_sector/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/mor_top/parasitics/CORNER.spef
+FLAT_SECTOR_SPEF ?= $(BUILD)/signoff/mor_sector/parasitics/CORNER.spef
+TARGETS_SECTOR_DEF ?= $(SECTOR_RESULTS)/6_final.def
+TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+else
+FLAT_PARASITICS := estimated
+FLAT_TOP_NETLIST ?= $(CHECKS)/estimates/mor_top.v
+FLAT_SECTOR_NETLIST ?= $(CHECKS)/estimates/mor_sector.v
+FLAT_TOP_SPEF ?= $(CHECKS)/estimates/mor_top.spef
+FLAT_SECTOR_SPEF ?= $(CHECKS)/estimates/mor_sector.spef
+TARGETS_SECTOR_DEF ?= $(SECTOR_PLACED_DEF)
+TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/3_place.def
+endif
+
+# wire estimates of both placed levels, for CHECK_STAGE=placed
+CHECK_SECTOR_PLACED_DEF ?= $(SECTOR_PLACED_DEF)
+CHECK_TOP_PLACED_DEF ?= $(CHECK_TOP_RESULTS)/3_place.def
+estimates = $(call need,$(CHECK_SECTOR_PLACED_DEF) $(CHECK_TOP_PLACED_DEF) $(SECTOR_VIEWS)/mor_sector.lef \
+    $(SECTOR_VIEWS)/mor_sector_slow.lib $(SRAM_LIB)); \
+  rm -rf $(CHECKS)/estimates && mkdir -p $(CHECKS)/estimates; \
+  $(call check_estimate,$(CHECK_SECTOR_PLACED_DEF),$(CHECK_LEF_FILES),$(SLOW_LIB),$(CHECKS)/estimates/mor_sector) \
+    || { tail -20 $(CHECKS)/estimates/mor_sector.log; exit 1; }; \
+  $(call check_estimate,$(CHECK_TOP_PLACED_DEF),$(CHECK_LEF_FILES) $(SRAM_LEF) $(SECTOR_VIEWS)/mor_sector.lef,$(SLOW_LIB) \
+    $(SRAM_LIB) $(SECTOR_VIEWS)/mor_sector_slow.lib,$(CHECKS)/estimates/mor_top) \
+    || { tail -20 $(CHECKS)/estimates/mor_top.log; exit 1; }
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) output path without suffix
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_PARASITICS=$(FLAT_PARASITICS) \
+  FLAT_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(2).lib FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SECTOR_NETLIST=$(FLAT_SECTOR_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SECTOR_SPEF=$(FLAT_SECTOR_SPEF) \
+  FLAT_RESULT=$(4).json FLAT_PATHS=$(4).paths sta -exit -no_init scripts/flat_timing.tcl > $(4).txt 2>&1; \
+  grep -E "^(flat_timing|setup|hold|unannotated|clk at|note|FAIL|Error)" $(4).txt
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	$(if $(filter placed,$(CHECK_STAGE)),$(estimates))
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_SECTOR_NETLIST) $(FLAT_SRAM_LIB))
+	rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$mode,$$corner,constraints/mor_top.$$mode.sdc,$(CHECKS)/flat_timing/$${mode}_$$corner); \
+	    grep -q "^flat_timing $$mode $$corner: all passed" $(CHECKS)/flat_timing/$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The case cuts the clk period to 5.0 ns.
+flat-timing-bad:
+	$(if $(filter placed,$(CHECK_STAGE)),$(estimates))
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_SECTOR_NETLIST) $(FLAT_SRAM_LIB))
+	rm -rf $(CHECKS)/flat_timing_bad && mkdir -p $(CHECKS)/flat_timing_bad
+	$(call flat_run,func,ss_100C_1v60,tests/cases/flat_timing_bad/mor_top.func.sdc,$(CHECKS)/flat_timing_bad/func_ss_100C_1v60)
+	! grep -q "all passed" $(CHECKS)/flat_timing_bad/func_ss_100C_1v60.txt
+	grep -q "^FAIL  setup slack -" $(CHECKS)/flat_timing_bad/func_ss_100C_1v60.txt
+	grep -q "^setup into the partitions: worst slack -" $(CHECKS)/flat_timing_bad/func_ss_100C_1v60.txt
+	@echo "flat-timing-bad: the check failed on the bad case, as it must"
+
+# Targets that sign-off does not measure, from both levels' DEF, the
+# sign-off reports and the flat timing results
+SIGNOFF_SECTOR_REPORT ?= $(BUILD)/signoff/mor_sector/report.json
+SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/mor_top/report.json
+targets_run = python3 scripts/check_targets.py $(foreach lef,$(CHECK_LEF_FILES) $(SRAM_LEF) $(2),--lef $(lef)) $(1)
+
+.PHONY: targets-check targets-check-bad
+targets-check:
+	$(call need,$(TARGETS_SECTOR_DEF) $(TARGETS_TOP_DEF) $(SECTOR_NETLIST) $(SECTOR_VIEWS)/mor_sector.lef)
+	$(call targets_run,--sector-config flow/mor_sector/config.mk --sector-netlist $(SECTOR_NETLIST) \
+	  --sector-def $(TARGETS_SECTOR_DEF) --top-def $(TARGETS_TOP_DEF) --sector-report $(SIGNOFF_SECTOR_REPORT) \
+	  --top-report $(SIGNOFF_TOP_REPORT) --flat $(CHECKS)/flat_timing,$(SECTOR_VIEWS)/mor_sector.lef)
+
+# The case misses every target once: utilization, pin side and layer at both
+# levels, west strip, channels, sector order, SRAM orientation, IR drop,
+# latency and the clock offset between the levels.
+targets-check-bad:
+	mkdir -p $(CHECKS)
+	! $(call targets_run,--sector-config tests/cases/targets_bad/config.mk \
+	  --sector-netlist tests/cases/targets_bad/sector.v --sector-def tests/cases/targets_bad/sector.def \
+	  --top-def tests/cases/targets_bad/top.def --sector-report tests/cases/targets_bad/report_sector.json \
+	  --top-report tests/cases/targets_bad/report_top.json --flat tests/cases/targets_bad/flat,tests/cases/targets_bad/mor_sector.lef) \
+	  > $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_sector: starting utilization 8.2%" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_sector: 3 pins on their edge \['out_valid\[0\] (east)'\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_sector: pins on met3 \[\"in_data\[0\] \['met2'\]\"\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: u_sector0 40.00 um from the core's west edge" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: channel u_sector3 to u_sector2 35.00 um" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: north to south" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: 8 SRAMs, all R0 or MX \['u_lookup2.u_sram_b.u_macro R270'\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: 4 pins on their edge \['clk (south)'\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: pins on met3 \[\"cfg_ack \['met2'\]\"\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  IR drop of both levels 3.20 %" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: clock_skew_ns None" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_top: latency \[17.0, 16.0, 17.0\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  flat func ss_100C_1v60: .* +0.750 ns apart" $(CHECKS)/targets_bad.txt
+	@echo "targets-check-bad: the check failed on the bad case, as it must"
