@@ -30,17 +30,20 @@ Hierarchy
      - one sector: input registers and framing, hit counts and station cut,
        pair array, rank and duplicate test, survivor chain, reassignment,
        station patterns and table index
-     - 14,000 cells, placed four times
+     - 9,052 cells after synthesis (first estimate 14,000), placed four
+       times
    * - top
      - ``mor_top``
      - link buffers, framing copy, pT lookup with eight SRAMs, 32-to-8 sort,
        result port, register port, pause control, reset synchronizers
-     - 14,000 cells of its own
+     - 14,656 cells after synthesis, SRAMs included (estimate 14,000)
 
 The partition is hardened once and placed four times (``u_sector0`` to
 ``u_sector3``, sector 0 northmost). The size parameter ``SLOTS`` is 8, which
 is also its ceiling: a sector's two dual-port SRAMs give exactly eight
-lookups per two-cycle crossing.
+lookups per two-cycle crossing. At eight slots the partition is well under
+its first estimate of 14,000 cells, so the estimate was corrected and not the
+design.
 
 Pipeline
 --------
@@ -89,10 +92,16 @@ cycle through a clock gate.
        addressed
    * - 10
      - top
-     - beat 1 captured; all 32 candidates gathered
-   * - 11 to 15
+     - beat 1 captured
+   * - 11
      - top
-     - sort; the output registers load at the end of cycle 15
+     - all 32 candidates gathered in the east strip
+   * - 12 to 14
+     - top
+     - sort of each sector's list, then two merges
+   * - 15, 16
+     - top
+     - ranks 0 to 3, then ranks 4 to 7, picked into the output register
    * - 16, 17
      - ports
      - ranks 0 to 3, then ranks 4 to 7
@@ -101,6 +110,12 @@ The station cut is made on the raw hits in cycles 1 and 2, before duplicate
 removal, so a candidate that is cut never removes another. F times each
 count sits in cycle 3 and not after the 40-input popcount in cycle 2, because
 the two together are longer than the usable cycle at the slow corner.
+
+The gather has a cycle of its own (cycle 11). Sorting straight from the
+capture registers beside the SRAMs left only 0.02 to 0.09 ns at placement,
+because those registers sit up to 1,000 um from the sort. Only keys and
+candidate numbers move through the sort, and the payloads are picked by
+number on the way into the output register.
 
 Clocks and resets
 -----------------
@@ -187,16 +202,23 @@ may drive at most 27.6 fF, so each capture register sits within about
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east. The figures below are
-the first estimate and are replaced by the outline from the first synthesis.
+The floorplan follows the data flow from west to east. The outlines below
+come from the first synthesis at full size (runs ``mor_sector_place`` and
+``mor_top_place``); the plan's first estimate was a partition of 820 by
+410 um.
 
 Partition
 ~~~~~~~~~
 
 The partition is a rectangle of about 2:1, wide west to east, with inputs on
 the west edge and outputs on the east edge, on met3. It routes on met1 to
-met4. At 48% starting utilization and about 160,000 um2 of cells the core is
-about 820 by 410 um.
+met4. Synthesis gives 117,996 um2 of cells with every flip-flop counted as
+its scan twin, so 48% starting utilization needs 245,800 um2 of core. At 2:1
+that is a core of 696.44 by 350.88 um (129 rows of 2.72 um). The die adds
+5.52 um (twelve sites) west and east for the pins and 5.44 um (two rows)
+north and south for the ends of the straps: 707.48 by 361.76 um. The outline
+is fixed from here on, because the top places four copies and the ECO keeps
+it.
 
 .. list-table::
    :header-rows: 1
@@ -208,30 +230,36 @@ about 820 by 410 um.
      - ``clk``, ``rst_n``, ``in_first``, ``in_valid``, ``in_crossing[11:0]``,
        ``in_data[255:0]``, ``in_enable``, ``thr_fraction[4:0]``,
        ``thr_min_stations[2:0]``, ``scan_en``, ``scan_in[3:0]``: 286
-     - 410 um / 286 = 1.43 um, two met3 tracks (0.68 um)
+     - 350.88 um / 286 = 1.23 um, almost two met3 tracks (0.68 um)
    * - east
      - ``out_first``, ``out_valid[3:0]``, ``out_index[39:0]``,
        ``out_info[67:0]``, ``out_crossing[11:0]``, ``out_link_valid``,
        ``scan_out[3:0]``: 130
-     - 410 um / 130 = 3.2 um
+     - 350.88 um / 130 = 2.7 um
 
 Top
 ~~~
 
-The top is a rectangle of about 2,200 by 2,150 um.
+The top's die is 2,200 by 2,150 um.
 
 - The four partitions are stacked north to south in sector order, 25 um from
-  the west edge, with plain channels of at most 30 um between them:
-  4 x 410 + 3 x 30 = 1,730 um. The strip to their west holds the link input
-  buffers.
+  the west edge, with plain channels of 30 um between them:
+  4 x 361.76 + 3 x 30 = 1,537 um. The strip to their west holds the link
+  input buffers.
 - East of them the eight SRAMs (455.3 by 446.46 um each) stand in four rows
-  of two, unrotated (R0 or MX), one row per sector beside its partition. The
-  rows are 55 um apart and the two columns 45 um apart, and these channels
-  hold the address multiplexers and the capture registers beside the pins
-  they serve: 4 x 446.46 + 3 x 55 = 1,951 um tall, 2 x 455.3 + 45 = 956 um
-  wide.
-- The gather, sort and result registers fill the east strip, with the
-  results on the east edge near its middle.
+  of two, unrotated (R0 or MX), one row per sector beside its partition,
+  copy A west and copy B east. A 100 um gap separates the partitions from
+  copy A and a 70 um channel the two columns. The rows stand 517.5, 531.3
+  and 517.5 um apart (channels of 71.04, 84.84 and 71.04 um), with each top
+  edge 0.8 um above a multiple of 6.9 um, where the router reaches the pins.
+  The middle channel is the widest because partitions 1 and 2 both face it.
+  These channels hold the address multiplexers and the capture registers
+  beside the pins they serve. The first estimate of 45 and 55 um channels
+  overflowed global routing by 24,305 tracks (run ``mor_top_place``).
+- The gather, sort and result registers, with their logic, are held in a
+  region east of copy B beside the two middle SRAM rows, behind a 40 um
+  corridor that copy B's east address pins need. The results leave on the
+  east edge near its middle.
 - The register port sits in the strip north of the partitions, under the
   north pins. Clock, reset and scan enter at the south.
 
