@@ -14,3 +14,4 @@ utl::info FLW 922 "placement violations after repair: [check_placement -verbose]
 estimate_parasitics -placement
 
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1} $::env(RESULTS_DIR)/3_place.v

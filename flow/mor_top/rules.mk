@@ -9,6 +9,7 @@ TOP_SECTOR_LEF := $(TOP_SECTOR_VIEWS)/mor_sector.lef
 TOP_VIEWS := $(TOP_SRAM_LEF) $(SRAM_LIB) $(TOP_SECTOR_LEF) $(TOP_SECTOR_VIEWS)/mor_sector_slow.lib \
   $(TOP_SECTOR_VIEWS)/mor_sector_fast.lib
 TOP_PLACED_DEF := $(TOP_RESULTS)/3_place.def
+TOP_PLACED_NETLIST := $(TOP_RESULTS)/3_place.v
 TOP_PLACE_REPORT := $(BUILD)/mor_top/place_timing.txt
 TOP_CONGESTION_REPORT := $(BUILD)/mor_top/place_congestion.txt
 TOP_FLOORPLAN_SCRIPTS := flow/mor_top/config.mk flow/mor_top/floorplan.tcl flow/mor_top/macro_place.tcl \
@@ -22,7 +23,7 @@ $(TOP_SRAM_LEF): $(SRAM_LEF) flow/mor_top/sram_lef.py
 
 .PHONY: top-floorplan top-place top-timing top-congestion top-image
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_PLACED_DEF)
+top-place: $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST)
 top-timing: $(TOP_PLACE_REPORT)
 top-congestion: $(TOP_CONGESTION_REPORT)
 top-image: runs/mor_top_place.png
