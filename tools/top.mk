@@ -9,7 +9,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/mor_top.flow.sdc flow/mor
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
 	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb $(TOP_PLACED_DEF) &: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST) &: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
 	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-place
 
 # timing at placement, by path group
