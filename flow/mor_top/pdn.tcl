@@ -23,7 +23,7 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # macros
 # The SRAM rings and the partitions' met4 straps join the met5 straps that
-# cross them; neither gets straps of its own from the top.
+# cross them. Neither gets straps of its own from the top.
 define_pdn_grid -name sram -macro -cells sky130_sram_1kbyte_1rw1r_8x1024_8 -voltage_domains CORE -halo 2.5 -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 define_pdn_grid -name sector -macro -cells mor_sector -voltage_domains CORE -halo 2.5 -grid_over_boundary
