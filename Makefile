@@ -21,6 +21,15 @@ SECTOR_FLOORPLAN_SCRIPTS := flow/mor_sector/config.mk flow/mor_sector/floorplan.
   flow/common/pins.tcl flow/common/scan.tcl
 SECTOR_PLACE_SCRIPTS := flow/mor_sector/global_place.tcl flow/mor_sector/detail_place.tcl flow/common/spares.tcl \
   flow/common/tie_padding.tcl
+SECTOR_CTS_SCRIPTS := flow/mor_sector/route.mk flow/mor_sector/cts.tcl constraints/mor_sector.flow.sdc
+SECTOR_GRT_SCRIPTS := flow/mor_sector/global_route.tcl flow/common/antennas.tcl
+SECTOR_ROUTE_SCRIPTS := flow/common/decap.tcl
+SECTOR_FINAL_DEF := $(SECTOR_RESULTS)/6_final.def
+SECTOR_FINAL_NETLIST := $(SECTOR_RESULTS)/6_final.v
+SECTOR_FINAL_GDS := $(SECTOR_RESULTS)/6_final.gds
+SECTOR_FINAL_REPORT := $(BUILD)/mor_sector/final_timing/summary.txt
+# GDS layers of met3 and met4, which hold the signal and supply pins
+SECTOR_PIN_LAYERS := 70 71
 
 # top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -42,9 +51,16 @@ top-synth: $(TOP_NETLIST)
 sram-lib: $(SRAM_LIB)
 
 .PHONY: sector-synth sector-floorplan sector-place sector-timing sector-equiv sector-views sector-route-probe
+.PHONY: sector-cts sector-grt sector-route sector-final sector-gds sector-final-timing
 sector-synth: $(SECTOR_NETLIST)
 sector-floorplan: $(SECTOR_RESULTS)/2_floorplan.odb
 sector-place: $(SECTOR_PLACED_DEF)
+sector-cts: $(SECTOR_RESULTS)/4_cts.odb
+sector-grt: $(SECTOR_RESULTS)/5_1_grt.odb
+sector-route: $(SECTOR_RESULTS)/5_route.odb
+sector-final: $(SECTOR_FINAL_DEF) $(SECTOR_FINAL_NETLIST)
+sector-gds: $(SECTOR_FINAL_GDS)
+sector-final-timing: $(SECTOR_FINAL_REPORT)
 sector-timing: $(SECTOR_PLACE_REPORT)
 sector-route-probe: $(SECTOR_ROUTE_PROBE)
 sector-equiv: $(SECTOR_EQUIV)/report.json
@@ -106,6 +122,14 @@ runs/mor_sector_place.png: $(SECTOR_PLACED_DEF) flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(SECTOR_PLACED_DEF) IMAGE_PNG=$@ \
 	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef" \
 	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/mor_sector/image.log 2>&1 || { tail -20 $(BUILD)/mor_sector/image.log; exit 1; }
+
+# layout picture of the routed partition
+.PHONY: sector-route-image
+sector-route-image: runs/mor_sector_route.png
+runs/mor_sector_route.png: $(SECTOR_FINAL_DEF) flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(SECTOR_FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 \
+	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef" \
+	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/mor_sector/route_image.log 2>&1 || { tail -20 $(BUILD)/mor_sector/route_image.log; exit 1; }
 
 # continuous integration: the test command
 .PHONY: ci

@@ -55,6 +55,5 @@ export POST_GLOBAL_PLACE_TCL = $(MOR_ROOT)/flow/mor_sector/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(MOR_ROOT)/flow/mor_sector/detail_place.tcl
 
-# later stages
-export PRE_CTS_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
+# clock tree, routing and fill
+include $(MOR_ROOT)/flow/mor_sector/route.mk

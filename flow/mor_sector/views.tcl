@@ -1,7 +1,7 @@
 # mor_sector views for the top: the abstract LEF and one corner's Liberty
-# model, from the latest saved database. Run once a corner (VIEW_CORNER slow,
-# typical or fast), because with several corners loaded every model would
-# get the slow clock-to-output.
+# model of the routed partition. Run once a corner (VIEW_CORNER slow, typical
+# or fast), because with several corners loaded every model would get the
+# slow clock-to-output.
 
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner $::env(VIEW_CORNER)
@@ -22,10 +22,20 @@ set view_sdc $::env(VIEW_DIR)/mor_sector_views.sdc
 set out [open $view_sdc w]
 puts $out $constraints
 close $out
-read_sdc $view_sdc
 
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# Wires are extracted with the kit's rules for the corner: maximum RC at the
+# slow corner, minimum at the fast one.
+set rc {slow max typical nom fast min}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc $corner].calibre
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+set spef $::env(VIEW_DIR)/mor_sector_$corner.spef
+write_spef $spef
+read_spef $spef
 
 write_timing_model -library_name mor_sector_$corner $::env(VIEW_DIR)/mor_sector_$corner.lib
 
