@@ -39,14 +39,34 @@ $(SECTOR_RESULTS)/2_floorplan.odb: $(SECTOR_RESULTS)/1_synth.odb $(SECTOR_FLOORP
 $(SECTOR_RESULTS)/3_place.odb $(SECTOR_PLACED_DEF) $(SECTOR_PLACED_NETLIST) &: $(SECTOR_RESULTS)/2_floorplan.odb $(SECTOR_PLACE_SCRIPTS)
 	$(call orfs,mor_sector) do-place
 
-# Views of the partition for the top, from the placed database until the
-# routed one exists
+include tools/mor_sector.layout.mk
+
+$(SECTOR_RESULTS)/4_cts.odb $(SECTOR_RESULTS)/4_cts.sdc &: $(SECTOR_RESULTS)/3_place.odb $(SECTOR_CTS_SCRIPTS) \
+    tools/mor_sector.layout.mk
+	$(call orfs,mor_sector) CTS_ARGS="$(SECTOR_CTS_ARGS)" do-cts
+
+$(SECTOR_RESULTS)/5_1_grt.odb $(SECTOR_RESULTS)/5_1_grt.sdc &: $(SECTOR_RESULTS)/4_cts.odb $(SECTOR_GRT_SCRIPTS)
+	$(call orfs,mor_sector) do-5_1_grt
+
+$(SECTOR_RESULTS)/5_route.odb $(SECTOR_RESULTS)/5_route.sdc &: $(SECTOR_RESULTS)/5_1_grt.odb $(SECTOR_ROUTE_SCRIPTS)
+	$(call orfs,mor_sector) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SECTOR_RESULTS)/6_final.odb $(SECTOR_FINAL_DEF) $(SECTOR_FINAL_NETLIST) &: $(SECTOR_RESULTS)/5_route.odb
+	$(call orfs,mor_sector) do-finish
+
+# GDS by the stream-out of the stock flow, then the pins' shapes copied to
+# drawn metal
+$(SECTOR_FINAL_GDS): $(SECTOR_FINAL_DEF) flow/common/gds_pins.py
+	$(call orfs,mor_sector) do-gds
+	klayout -zz -rd gds=$@ -rd layers="$(SECTOR_PIN_LAYERS)" -r flow/common/gds_pins.py
+
+# Views of the routed partition for the top
 $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib $(SECTOR_VIEWS)/mor_sector_typical.lib \
     $(SECTOR_VIEWS)/mor_sector_fast.lib &: \
-    $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/views.tcl constraints/mor_sector.flow.sdc
+    $(SECTOR_RESULTS)/6_final.odb flow/mor_sector/views.tcl constraints/mor_sector.flow.sdc
 	mkdir -p $(SECTOR_VIEWS)
 	for corner in slow typical fast; do \
-	  MOR_ROOT=$(CURDIR) VIEW_CORNER=$$corner VIEW_DATABASE=$(SECTOR_RESULTS)/3_place.odb VIEW_DIR=$(SECTOR_VIEWS) \
+	  MOR_ROOT=$(CURDIR) VIEW_CORNER=$$corner VIEW_DATABASE=$(SECTOR_RESULTS)/6_final.odb VIEW_DIR=$(SECTOR_VIEWS) \
 	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_sector/views.tcl > $(SECTOR_VIEWS)/$$corner.log 2>&1 \
 	    || { tail -20 $(SECTOR_VIEWS)/$$corner.log; exit 1; }; \
 	done
@@ -57,6 +77,20 @@ $(SECTOR_ROUTE_PROBE): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/route_probe
 	MOR_ROOT=$(CURDIR) RESULTS_DIR=$(SECTOR_RESULTS) PROBE_DIR=$(@D) $(LAYOUT) -exit -threads $(THREADS) \
 	  flow/mor_sector/route_probe.tcl > $@ 2>&1 || { tail -30 $@; exit 1; }
 	grep -E "GRT-9010|GRT-9011|^wns|^tns" $@; grep -A8 "Final congestion report" $@
+
+# Timing of the routed partition on extracted wires, in both modes at each
+# corner, one session each
+$(SECTOR_FINAL_REPORT): $(SECTOR_RESULTS)/6_final.odb flow/mor_sector/report_stage.tcl \
+    constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc
+	mkdir -p $(@D)
+	for mode in func shift; do for corner in slow typical fast; do \
+	  MOR_ROOT=$(CURDIR) REPORT_DATABASE=$(SECTOR_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
+	    REPORT_SDC=constraints/mor_sector.$$mode.sdc REPORT_PARASITICS=extracted REPORT_SPEF=$(@D)/$$corner.spef \
+	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_sector/report_stage.tcl > $(@D)/$${mode}_$$corner.txt 2>&1 \
+	    || { tail -20 $(@D)/$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	grep -H -E "^(wns|tns|hold wns|setup violating|hold violating|clock pin)" $(@D)/*_*.txt > $@
+	cat $@
 
 # timing at placement
 $(SECTOR_PLACE_REPORT): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/report_place.tcl
