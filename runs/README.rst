@@ -30,3 +30,13 @@ macro's typical-only model and are estimates. Each run's record is the
      - 7 tracks on 6 edges
      - not run
      - die 707.48 x 361.76 um, cells 134,864 um2 (55.2% with taps)
+   * - ``mor_top_place``
+     - 8374764
+     - ``mor_top``
+     - placement, global route probe
+     - +1.114
+     - 0
+     - +0.167
+     - 67 tracks
+     - not run
+     - die 2,200 x 2,150 um, cells 242,071 um2 (22,769 cells)
