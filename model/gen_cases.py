@@ -261,6 +261,53 @@ def directed_cases():
                                    quality=0, charge=0)
     cases.append(Case("field_extremes", crossing_cycles(words), table=edge_table))
 
+    # sort: every slot at every place of every sector. Slot j hits bit j of
+    # each station, so all survivors keep pattern 1111 and the table entry
+    # follows the pT code alone.
+    def sort_table(sector, index):
+        code = index & 0x1F
+        return 0x5A if code == 0 else 0xF0 - 0x18 * (code - 1)
+
+    def sort_word(sector, slot, code):
+        hits = 0
+        for station in range(4):
+            hits |= 1 << (10 * station + slot)
+        return m.make_candidate(hits, pt=code << 2 | (slot * 3) % 4, phi=0x10 * sector + slot,
+                                eta=slot + 8, quality=(slot * 5 + sector) % 8)
+
+    for sector in range(4):
+        for shift in range(8):
+            words = idle_words()
+            for slot in range(8):
+                words[sector][slot] = sort_word(sector, slot, (slot + shift) % 8 + 1)
+            cases.append(Case("sort_sector_{}_shift_{}".format(sector, shift), crossing_cycles(words),
+                              fraction=31, min_stations=1, table=sort_table))
+        words = idle_words()
+        for slot in range(8):
+            words[sector][slot] = sort_word(sector, slot, 0)
+        cases.append(Case("sort_sector_{}_ties".format(sector), crossing_cycles(words),
+                          fraction=31, min_stations=1, table=sort_table))
+
+    # merge: two sectors interleaved or tied, then two survivors in every sector
+    for low in range(4):
+        for high in range(low + 1, 4):
+            for layout in range(2):
+                words = idle_words()
+                for slot in range(4):
+                    codes = (2 * slot + 1, 2 * slot + 2) if layout == 0 else (slot + 5, slot + 5)
+                    words[low][slot] = sort_word(low, slot, codes[0])
+                    words[high][7 - slot] = sort_word(high, 7 - slot, codes[1] if layout == 0 else 8 - slot)
+                cases.append(Case("sort_merge_{}_{}_{}".format(low, high, layout), crossing_cycles(words),
+                                  fraction=31, min_stations=1, table=sort_table))
+    for order in range(4):
+        words = idle_words()
+        for sector in range(4):
+            for slot in range(2):
+                words[sector][3 * slot + order] = sort_word(sector, 3 * slot + order,
+                                                            (sector + order + 4 * slot) % 8 + 1)
+        cases.append(Case("sort_merge_every_sector_{}".format(order), crossing_cycles(words),
+                          fraction=31, min_stations=1, table=sort_table))
+
     # survivor left with no station keeps its place
     hits = stations_hits([0, 1, 2, 3], tube=2)
     words = one_link({0: cand(hits, quality=2, pt=9, charge=1),
@@ -394,6 +441,135 @@ def workload_case(seed, crossings):
     return Case("workload", cycles, 8, 2, random_table(rng, values))
 
 
+# pair stress: every slot pair of every sector at the duplicate threshold
+
+PAIRS = [(a, b) for a in range(8) for b in range(a + 1, 8)]
+
+
+def matchings():
+    """The 28 pairs as 7 rounds of 4 disjoint pairs."""
+    rounds = []
+    for round_number in range(7):
+        pairs = [(7, round_number)]
+        for step in range(1, 4):
+            pairs.append(((round_number + step) % 7, (round_number - step) % 7))
+        rounds.append([tuple(sorted(pair)) for pair in pairs])
+    return rounds
+
+
+def pick_bits(rng, pool, count):
+    chosen = rng.sample(sorted(pool), count)
+    return set(chosen)
+
+
+def bitmap(bits):
+    value = 0
+    for bit in bits:
+        value |= 1 << bit
+    return value
+
+
+def threshold_pair(rng, fraction, kind, half):
+    """Hit sets (smaller, larger) of a pair placed at the duplicate threshold.
+
+    'at' makes 16*shared equal F times the smaller count, so one shared hit
+    less clears the duplicate; 'below' makes it one shared hit short.
+    """
+    everything = set(range(40))
+    if fraction == 16 and kind == "at":
+        shared = set(range(20)) if half == 0 else set(range(20, 40))
+        shared = pick_bits(rng, shared, rng.randint(17, 20))
+        extra = pick_bits(rng, everything - shared, rng.randint(1, 6))
+        return shared, shared | extra
+    if fraction == 16:
+        shared = pick_bits(rng, everything, 1)
+        own = pick_bits(rng, everything - shared, 1)
+        extra = pick_bits(rng, everything - shared - own, rng.randint(2, 4))
+        return shared | own, shared | extra
+    while True:
+        small = rng.randint(2, 26) if fraction == 8 else (16 if kind == "at" else rng.randint(4, 24))
+        if kind == "at":
+            if (fraction * small) % 16:
+                continue
+            shared_count = fraction * small // 16
+        else:
+            shared_count = -(-fraction * small // 16) - 1
+        large = rng.randint(small + 1, 40 - small + shared_count) if 40 - small + shared_count > small else None
+        if shared_count >= 1 and large is not None:
+            break
+    shared = pick_bits(rng, everything, shared_count)
+    own = pick_bits(rng, everything - shared, small - shared_count)
+    extra = pick_bits(rng, everything - shared - own, large - shared_count)
+    return shared | own, shared | extra
+
+
+def key_candidate(rng, hits, quality, pt, phi):
+    return m.make_candidate(bitmap(hits), pt=pt, phi=phi, eta=rng.randrange(32), quality=quality)
+
+
+def pair_cases(seed):
+    rng = random.Random(seed)
+    values = list(range(1, 255))
+    table = random_table(rng, values)
+    cases = []
+
+    # one pair a sector across all 40 bits, at and just below the threshold
+    plans = [(16, [("at", 0), ("at", 1), ("below", 0)]), (8, [("at", 0), ("below", 0)]),
+             (5, [("at", 0), ("below", 0)])]
+    for fraction, kinds in plans:
+        cycles = []
+        for kind, half in kinds:
+            for flip in range(2 if fraction != 16 else 1):
+                orders = [rng.sample(PAIRS, len(PAIRS)) for _ in range(4)]
+                for number in range(len(PAIRS)):
+                    words = idle_words()
+                    for sector in range(4):
+                        a, b = orders[sector][number]
+                        smaller, larger = threshold_pair(rng, fraction, kind, half)
+                        assert m.is_duplicate(bitmap(smaller), bitmap(larger), fraction) == (kind == "at")
+                        assert len(smaller) < len(larger)
+                        if (number + sector + flip) % 2:
+                            smaller, larger = larger, smaller
+                        words[sector][a] = key_candidate(rng, smaller, rng.randrange(8), rng.randrange(4),
+                                                         16 * sector + a)
+                        words[sector][b] = key_candidate(rng, larger, rng.randrange(8), rng.randrange(4),
+                                                         16 * sector + b)
+                    cycles += crossing_cycles(words, [(1, 1)] * 4, [(number, number)] * 4)
+        cases.append(Case("pairs_threshold_f{}".format(fraction), cycles, fraction, 1, table))
+
+    # rank: two equal hit sets whose keys differ in one bit, both ways round
+    cycles = []
+    for key_bit in list(range(10)) + [None]:
+        for direction in range(2 if key_bit is not None else 1):
+            for round_pairs in matchings():
+                for half in range(2):
+                    words = idle_words()
+                    for sector in range(4):
+                        for region, (a, b) in enumerate(round_pairs[2 * half:2 * half + 2]):
+                            hits = pick_bits(rng, set(range(20 * region, 20 * region + 20)), rng.randint(2, 8))
+                            key = rng.randrange(4) | rng.randrange(8) << 7
+                            high = key | (1 << key_bit if key_bit is not None else 0)
+                            low = key & ~(1 << key_bit) if key_bit is not None else key
+                            first, second = (high, low) if direction == 0 else (low, high)
+                            words[sector][a] = key_candidate(rng, hits, first >> 7, first & 0x7F,
+                                                             16 * sector + a)
+                            words[sector][b] = key_candidate(rng, hits, second >> 7, second & 0x7F,
+                                                             16 * sector + b)
+                    cycles += crossing_cycles(words, [(1, 1)] * 4, [(key_bit or 0, 0)] * 4)
+    cases.append(Case("pairs_rank_bits", cycles, 16, 1, table))
+
+    # every survivor must reach the eight result words to be seen
+    for case in cases:
+        for index in range(0, len(case.cycles), 2):
+            crossing = m.crossing_from_cycles(case.cycles[index], case.cycles[index + 1])
+            survivors = sum(entry is not None
+                            for sector in range(4)
+                            for entry in m.resolve_sector(crossing.words[sector], crossing.valid[sector],
+                                                          case.fraction, case.min_stations))
+            assert survivors <= 8, (case.name, index)
+    return cases
+
+
 # framing streams
 
 def strobe_pattern(case, strobes):
@@ -495,6 +671,7 @@ def main():
         "directed": directed_cases(),
         "framing": framing_cases(),
         "resets": random_cases("resets_", 301, [("traffic", 16, 8, 2)], charges=(0,)),
+        "pairs": pair_cases(401),
     }
     for name, cases in sets.items():
         count = write_set(args.out, name, cases)

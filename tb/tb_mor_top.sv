@@ -5,7 +5,7 @@ module tb_mor_top;
 
   localparam int StimBits = 1092;
   localparam int ExpectBits = 148;
-  localparam int MaxCycles = 1024;
+  localparam int MaxCycles = 2048;
   localparam int MaxSetup = 2048;
   localparam int AckTimeout = 400;
   localparam int MaxErrors = 20;
@@ -205,8 +205,13 @@ module tb_mor_top;
     return $random(random_state);
   endfunction
 
+  // rst_n as the last rising edge saw it; a reset that falls later, even in the
+  // same time step as the check, leaves that check out
+  bit rst_at_edge = 1'b0;
+
   always @(posedge clk) begin
     posedges++;
+    rst_at_edge = rst_n;
     if (!rst_n) judge_results = 1'b1;
   end
 
@@ -311,7 +316,7 @@ module tb_mor_top;
     string due;
 
     if (!judge_results) return;
-    if (!rst_n && posedges == fall_posedges) return;
+    if (!rst_n && (rst_at_edge || posedges == fall_posedges)) return;
 
     slot = cycle % 64;
     kind = slot_kind[slot];
@@ -897,6 +902,16 @@ module tb_mor_top;
     status_check(paused);
   endtask
 
+  task automatic run_pairs();
+    int paused;
+    set_cfg_period(9.7);
+    power_up();
+    load_vectors("pairs");
+    for (int number = 0; number < case_count; number++) run_case(number);
+    ensure_paused();
+    status_check(paused);
+  endtask
+
   //--------------------------------------------------------------------------
   // register port
 
@@ -1088,6 +1103,8 @@ module tb_mor_top;
     for (int phase = 0; phase < 2; phase++) begin
       for (int late = 0; late < 2; late++) begin
         core_reset_at_phase(phase[0], late != 0 ? clk_period_ns * 0.6 : 0.1);
+        $display("rst_n released at %0t in a cycle with sl_first %0d, %s its sampling edge",
+                 $realtime, phase, late != 0 ? "after" : "before");
         wait_cycles(8);
         status_check(paused);
         run_case(0);
@@ -1365,6 +1382,7 @@ module tb_mor_top;
       "workload": run_workload();
       "random": run_random();
       "directed": run_directed();
+      "pairs": run_pairs();
       "regport": run_regport();
       "framing": run_framing();
       "resets": begin
