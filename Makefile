@@ -148,13 +148,39 @@ include tools/checks.mk
 # check cannot start a layout run. A missing input fails the check.
 need = for file in $(1); do [ -f $$file ] || { echo "FAIL  $$file is missing"; exit 1; }; done
 
-# The placed netlists until the routed ones exist; give the final ones with
-# SCAN_SECTOR_NETLIST and SCAN_TOP_NETLIST. The chain file is the stitcher's
-# order, compared flop by flop. SCAN_EXIT_EDGES counts clk edges between the
-# fall of rst_n and the fall of test_mode at the end of the top's run.
-SCAN_SECTOR_NETLIST ?= $(SECTOR_PLACED_NETLIST)
+# CHECK_STAGE=placed checks the placed netlists, and flat timing uses wire
+# estimates and ideal clocks. CHECK_STAGE=final checks the routed netlists
+# with each corner's extracted SPEF. In a SPEF path, CORNER stands for the
+# corner (ss_100C_1v60) and SPEED for its kind (slow).
+CHECK_STAGE ?= placed
+ifeq ($(CHECK_STAGE),final)
+CHECK_SECTOR_NETLIST ?= $(SECTOR_RESULTS)/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
+FLAT_PARASITICS := extracted
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+FLAT_SECTOR_NETLIST ?= $(CHECK_SECTOR_NETLIST)
+FLAT_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final_SPEED.spef
+FLAT_SECTOR_SPEF ?= $(SECTOR_RESULTS)/6_final_SPEED.spef
+TARGETS_SECTOR_DEF ?= $(SECTOR_RESULTS)/6_final.def
+TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
+else
+CHECK_SECTOR_NETLIST ?= $(SECTOR_PLACED_NETLIST)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/3_place.v
+FLAT_PARASITICS := estimated
+FLAT_TOP_NETLIST ?= $(CHECKS)/estimates/mor_top.v
+FLAT_SECTOR_NETLIST ?= $(CHECKS)/estimates/mor_sector.v
+FLAT_TOP_SPEF ?= $(CHECKS)/estimates/mor_top.spef
+FLAT_SECTOR_SPEF ?= $(CHECKS)/estimates/mor_sector.spef
+TARGETS_SECTOR_DEF ?= $(SECTOR_PLACED_DEF)
+TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/3_place.def
+endif
+
+# The chain file is the stitcher's order, compared flop by flop.
+# SCAN_EXIT_EDGES counts clk edges between the fall of rst_n and the fall of
+# test_mode at the end of the top's run.
+SCAN_SECTOR_NETLIST ?= $(CHECK_SECTOR_NETLIST)
 SCAN_SECTOR_CHAINS ?= $(SECTOR_RESULTS)/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/3_place.v
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SCAN_TOP_CHAINS ?=
 SCAN_EXIT_EDGES ?= 0
 
@@ -191,8 +217,9 @@ scan-sim-bad:
 	grep -q "^pass  chain 3: 64 bits reached scan_out\[3\] after exactly 3 edges" $(CHECKS)/scan_bad/sim.log
 	@echo "scan-sim-bad: the check failed on the bad case, as it must"
 
-# Four-state run of the top: RTL until the netlists exist
-FOUR_STATE_SOURCES ?= $(TOP_RTL)
+# Four-state run of the top: the RTL, and at CHECK_STAGE=final the routed
+# netlists of both levels
+FOUR_STATE_SOURCES ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_TOP_NETLIST) $(CHECK_SECTOR_NETLIST),$(TOP_RTL))
 
 four_state_run = rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1) && status=0; \
   $(call check_sim,four_state_top,$(CHECKS)/$(1),$(2)) || status=1; \
@@ -213,31 +240,10 @@ four-state-bad:
 	grep -q "^FAIL  res_first is x" $(CHECKS)/four_state_bad/sim.log
 	@echo "four-state-bad: the check failed on the bad case, as it must"
 
-# Flat timing. CHECK_STAGE=placed times the placed netlists with wire
-# estimates and ideal clocks; CHECK_STAGE=final reads the final netlists and
-# each corner's extracted SPEF. In a SPEF path, CORNER stands for the corner
-# (ss_100C_1v60) and SPEED for its kind (slow).
-CHECK_STAGE ?= placed
+# flat timing of both levels
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_MODES := func shift
 FLAT_SRAM_LIB ?= $(SRAM_LIB)
-ifeq ($(CHECK_STAGE),final)
-FLAT_PARASITICS := extracted
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/mor_top/layout/final.v
-FLAT_SECTOR_NETLIST ?= $(BUILD)/signoff/mor_sector/layout/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff/mor_top/parasitics/CORNER.spef
-FLAT_SECTOR_SPEF ?= $(BUILD)/signoff/mor_sector/parasitics/CORNER.spef
-TARGETS_SECTOR_DEF ?= $(SECTOR_RESULTS)/6_final.def
-TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/6_final.def
-else
-FLAT_PARASITICS := estimated
-FLAT_TOP_NETLIST ?= $(CHECKS)/estimates/mor_top.v
-FLAT_SECTOR_NETLIST ?= $(CHECKS)/estimates/mor_sector.v
-FLAT_TOP_SPEF ?= $(CHECKS)/estimates/mor_top.spef
-FLAT_SECTOR_SPEF ?= $(CHECKS)/estimates/mor_sector.spef
-TARGETS_SECTOR_DEF ?= $(SECTOR_PLACED_DEF)
-TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/3_place.def
-endif
 
 # wire estimates of both placed levels, for CHECK_STAGE=placed
 CHECK_SECTOR_PLACED_DEF ?= $(SECTOR_PLACED_DEF)

@@ -28,9 +28,16 @@ if {[llength $sectors] != 4} {
 # Parasitics, the partition's own under each instance. In a file name,
 # CORNER stands for the corner and SPEED for slow, typical or fast.
 set names [list CORNER $corner SPEED [dict get {ss slow tt typical ff fast} [string range $corner 0 1]]]
-read_spef [string map $names $::env(FLAT_TOP_SPEF)]
+set top_spef [string map $names $::env(FLAT_TOP_SPEF)]
+set sector_spef [string map $names $::env(FLAT_SECTOR_SPEF)]
+foreach {spef netlist} [list $top_spef $::env(FLAT_TOP_NETLIST) $sector_spef $::env(FLAT_SECTOR_NETLIST)] {
+  if {[file mtime $spef] < [file mtime $netlist]} {
+    fail "$spef is older than $netlist"
+  }
+}
+read_spef $top_spef
 foreach sector $sectors {
-  read_spef -path $sector [string map $names $::env(FLAT_SECTOR_SPEF)]
+  read_spef -path $sector $sector_spef
 }
 
 # After the tree the SDC's port budgets count from the mean register arrival
