@@ -190,7 +190,7 @@ scan_run = rm -rf $(CHECKS)/$(2) && mkdir -p $(CHECKS)/$(2) && status=0; \
     $(3) > $(CHECKS)/$(2)/chains.txt || status=1; \
   cat $(CHECKS)/$(2)/chains.txt; \
   $(call check_sim,scan_shift_$(1),$(CHECKS)/$(2),$(3),$(5)) || status=1; \
-  grep -E "^(pass|FAIL|SCAN)" $(CHECKS)/$(2)/sim.log || tail -20 $(CHECKS)/$(2)/sim.log; \
+  grep -E "^(pass|FAIL|note|SCAN)|SCAN FAIL" $(CHECKS)/$(2)/sim.log || tail -20 $(CHECKS)/$(2)/sim.log; \
   grep -q "^SCAN PASS" $(CHECKS)/$(2)/sim.log || status=1
 
 .PHONY: scan-sim scan-sim-sector scan-sim-top scan-sim-bad
@@ -223,7 +223,7 @@ FOUR_STATE_SOURCES ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_TOP_NETLIST) $
 
 four_state_run = rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1) && status=0; \
   $(call check_sim,four_state_top,$(CHECKS)/$(1),$(2)) || status=1; \
-  grep -E "^(FAIL|FOUR-STATE|[0-9]+ clk)" $(CHECKS)/$(1)/sim.log || tail -20 $(CHECKS)/$(1)/sim.log; \
+  grep -E "^(FAIL|FOUR-STATE|[0-9]+ clk)|FOUR-STATE FAIL" $(CHECKS)/$(1)/sim.log || tail -20 $(CHECKS)/$(1)/sim.log; \
   grep -q "^FOUR-STATE PASS" $(CHECKS)/$(1)/sim.log || status=1
 
 .PHONY: four-state four-state-bad

@@ -280,7 +280,7 @@ def main():
         loads.append(((parities if end else []) + [0] * length)[:length])
 
     # Bits to shift in so that every flop ends up holding a one
-    longest = max(lengths)
+    longest = max(lengths + [1])
     ones = []
     for length, parities in zip(lengths, loads):
         value = 0

@@ -13,6 +13,7 @@ task automatic shift_pattern(output int failures);
   logic [15:0] state [CHAINS];
   bit sent [CHAINS][$];
   int wrong [CHAINS];
+  int compared [CHAINS];
   int first_wrong [CHAINS];
   int index;
   logic expected;
@@ -20,6 +21,7 @@ task automatic shift_pattern(output int failures);
   for (int chain = 0; chain < CHAINS; chain++) begin
     state[chain] = 16'hace1 ^ 16'(chain * 997);
     wrong[chain] = 0;
+    compared[chain] = 0;
     first_wrong[chain] = -1;
   end
 
@@ -33,7 +35,8 @@ task automatic shift_pattern(output int failures);
     @(negedge clk);
     for (int chain = 0; chain < CHAINS; chain++) begin
       index = cycle - LENGTH[chain] + 1;
-      if (index < 0 || index >= WINDOW) continue;
+      if (LENGTH[chain] < 1 || index < 0 || index >= WINDOW) continue;
+      compared[chain]++;
       expected = sent[chain][index] ^ INVERTED[chain];
       if (scan_out[chain] !== expected) begin
         wrong[chain]++;
@@ -44,7 +47,11 @@ task automatic shift_pattern(output int failures);
 
   failures = 0;
   for (int chain = 0; chain < CHAINS; chain++) begin
-    if (wrong[chain]) begin
+    if (compared[chain] != WINDOW) begin
+      $display("FAIL  chain %0d: %0d of %0d bits compared at scan_out[%0d] for a length of %0d",
+               chain, compared[chain], WINDOW, chain, LENGTH[chain]);
+      failures++;
+    end else if (wrong[chain]) begin
       $display("FAIL  chain %0d: %0d of %0d bits wrong at scan_out[%0d] for a length of %0d, the first after %0d edges",
                chain, wrong[chain], WINDOW, chain, LENGTH[chain], first_wrong[chain]);
       failures++;

@@ -156,6 +156,8 @@ module scan_shift_top;
     repeat (8) @(negedge clk);
     wait_paused();
     check_table($sformatf("test-mode exit %0d clk edges after rst_n fell", exit_edges), wrong_after);
+    if (shift_failures)
+      $display("note  the chains failed, so the load of ones may not have reached every flop before the exit");
 
     if (shift_failures || wrong_before || wrong_after || access_failures)
       $fatal(1, "SCAN FAIL: %0d of %0d chains, %0d entries wrong after the exit, %0d before, %0d failed accesses",
