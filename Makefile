@@ -45,6 +45,8 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	python3 flow/common/sram_liberty.py $< $@
 
 include tools/tools.mk
+include flow/mor_top/rules.mk
+include tools/top.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
