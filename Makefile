@@ -184,7 +184,7 @@ SCAN_SECTOR_NETLIST ?= $(CHECK_SECTOR_NETLIST)
 SCAN_SECTOR_CHAINS ?= $(SECTOR_RESULTS)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SCAN_TOP_CHAINS ?=
-SCAN_EXIT_EDGES ?= 0
+SCAN_EXIT_EDGES ?= 2
 
 # $(1) level, $(2) folder, $(3) netlists, $(4) chain file, $(5) plusargs
 scan_run = rm -rf $(CHECKS)/$(2) && mkdir -p $(CHECKS)/$(2) && status=0; \

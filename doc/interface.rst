@@ -48,8 +48,15 @@ In the mode ``shift`` both clock ports carry the 25 MHz scan clock in phase.
 Each reset is released through a two-stage synchronizer of its own clock, so
 the logic behind it leaves reset at the second or third rising edge after the
 port rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4
-``cfg_clk`` cycles for ``cfg_rst_n``. ``rst_n`` must be low whenever
-``test_mode`` changes.
+``cfg_clk`` cycles for ``cfg_rst_n``. ``test_mode`` may change only while
+``rst_n`` is low, and ``rst_n`` must have been low for at least two rising
+edges of ``clk`` before the change and stay low for at least two after it.
+The SRAM chip selects are held inactive by ``test_mode`` and by a copy of the
+core reset that takes effect on a ``clk`` edge, so a scan load that leaves a
+table write in the SRAM input registers cannot write a table when test mode
+ends. With no ``clk`` edge between the fall of ``rst_n`` and the fall of
+``test_mode``, that copy is not yet asserted and the next edge can write the
+table.
 
 .. list-table:: What each reset does
    :header-rows: 1

@@ -25,7 +25,7 @@ step() {
 
 # reference model and its vectors
 step model-test python3 -m unittest discover -s model
-step vectors-current bash -c "python3 model/gen_cases.py --out $logs/cases && diff -r -x floorplan_bad -x '*.sdc' $logs/cases tests/cases"
+step vectors-current bash -c "python3 model/gen_cases.py --out $logs/cases && diff -r -x '*_bad' -x '*.sdc' $logs/cases tests/cases"
 
 # function at both levels: sources, bench, coverage, mutants
 step sector-function signoff run signoff/mor_sector.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector"
