@@ -256,6 +256,7 @@ module tb_mor_top;
   int link_mode = LinkFiller;
   bit filler_phase = 1'b0;
   bit filler_junk = 1'b1;
+  bit junk_crossing = 1'b0;
   bit inject_early = 1'b0;
   bit inject_missing = 1'b0;
   bit stream_request = 1'b0;
@@ -508,8 +509,11 @@ module tb_mor_top;
         end
         filler_phase = !filler_phase;
       end
+      // a crossing that the bench knows will be refused carries valid junk
+      if (strobe || frame_state == ExpectBeat0)
+        junk_crossing = filler_junk && accept_mode == AcceptNo;
       for (int link = 0; link < 4; link++) begin
-        link_valid[link] = 1'b0;
+        link_valid[link] = junk_crossing && rand_int(0, 7) != 0;
         if (filler_junk) begin
           for (int word32 = 0; word32 < 8; word32++) link_data[link][32 * word32 +: 32] = rand32();
           link_crossing[link] = 12'(rand32());
