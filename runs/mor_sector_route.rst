@@ -70,6 +70,29 @@ cluster to a span of 100 um, which spreads these sinks over nearby leaves.
      - 1.447
      - 1.454
 
+On the routed partition the gated branches end where the free ones do.
+Late clock arrival at ss with the kit's maximum RC, by the gate that each
+register sits behind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Arrival (ns)
+   * - no gate
+     - 415
+     - 2.336 to 2.423
+   * - ``u_c1_gate``, ``u_c2_gate``
+     - 297, 761
+     - 2.320 to 2.472
+   * - ``u_c3_gate``, ``u_c4_gate``, ``u_c5_gate``, ``u_c6_gate``
+     - 36, 545, 8, 229
+     - 2.322 to 2.428
+   * - spare flops
+     - 12
+     - 2.350 to 2.558
+
 Routing
 -------
 
