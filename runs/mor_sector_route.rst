@@ -35,6 +35,9 @@ registers of the west edge, 280 um apart, on a clkbuf_16:
 
 That met the clock-pin limit by 5 ps only. The builder now limits a leaf
 cluster to a span of 100 um, which spreads these sinks over nearby leaves.
+At the placement estimate a span of 60 um gave 455 leaves and 88 ps of
+skew, and 150 um gave 157 leaves and 69 ps, against 221 leaves and 36 ps at
+100 um.
 
 .. list-table::
    :header-rows: 1
