@@ -40,3 +40,33 @@ macro's typical-only model and are estimates. Each run's record is the
      - 67 tracks
      - not run
      - die 2,200 x 2,150 um, cells 242,071 um2 (22,769 cells)
+   * - ``mor_sector_signoff_1``
+     - before ff050a9
+     - ``mor_sector``
+     - whole sign-off, FAIL on ``record`` only (no row yet)
+     - +0.477
+     - 0
+     - +0.045
+     - none
+     - 0
+     - die 707.48 x 361.76 um
+   * - ``mor_sector_route``
+     - e0fb829
+     - ``mor_sector``
+     - GDS and views
+     - +0.947
+     - 0
+     - +0.084 (ff)
+     - none (15 edges one track over the adjusted capacity)
+     - 0
+     - cells 133,846 um2 (56.4%)
+   * - ``mor_sector_signoff_2``, ``_3``
+     - e0fb829, 7443d4c
+     - ``mor_sector``
+     - whole sign-off, SIGNOFF PASS
+     - +0.947
+     - 0
+     - +0.084 (ff)
+     - none
+     - 0
+     - die 707.48 x 361.76 um
