@@ -73,8 +73,11 @@ export MOR_PINS_SOUTH = clk rst_n test_mode scan_en scan_in* scan_out*
 export MOR_SUPPLY_PIN_LAYER = met5
 
 # scan
+# The clk chains pass through the partitions' own chains, in the order that
+# the partition's stitcher wrote.
 export MOR_SCAN_CHAINS = 9
 export MOR_SCAN_SKIP = *.meta*
+export MOR_SECTOR_CHAINS ?= $(MOR_BUILD)/mor_sector/flow/results/sky130hd/mor_sector/base/scan_chains.txt
 
 # routing layers
 export MIN_ROUTING_LAYER = met1
@@ -88,5 +91,5 @@ export POST_PDN_TCL = $(MOR_TOP_FLOW)/supply_pins.tcl
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 0
 export PRE_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/blockages.tcl
-export POST_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/sram_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MOR_TOP_FLOW)/place_repair.tcl

@@ -15,7 +15,8 @@ TOP_CONGESTION_REPORT := $(BUILD)/mor_top/place_congestion.txt
 TOP_FLOORPLAN_SCRIPTS := flow/mor_top/config.mk flow/mor_top/floorplan.tcl flow/mor_top/macro_place.tcl \
   flow/mor_top/pins.tcl flow/mor_top/tapcell.tcl flow/mor_top/regions.tcl flow/mor_top/pdn.tcl \
   flow/mor_top/supply_pins.tcl flow/common/scan.tcl
-TOP_PLACE_SCRIPTS := flow/mor_top/blockages.tcl flow/mor_top/sram_buffers.tcl flow/mor_top/place_repair.tcl
+TOP_PLACE_SCRIPTS := flow/mor_top/blockages.tcl flow/mor_top/global_place.tcl flow/mor_top/scan_chains.tcl \
+  flow/mor_top/sram_buffers.tcl flow/mor_top/place_repair.tcl $(SECTOR_RESULTS)/scan_chains.txt
 
 # The SRAM's LEF with gate areas on its inputs, for the antenna rules
 $(TOP_SRAM_LEF): $(SRAM_LEF) flow/mor_top/sram_lef.py

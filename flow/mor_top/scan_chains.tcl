@@ -1,0 +1,222 @@
+# mor_top scan chains through the partitions, stitched by location
+
+# Clk chain k belongs to partition k/2. It runs from scan_in[k] through two
+# of that partition's chains and then through a band of the top's own clk
+# flops, and ends at scan_out[k]. The bands split the top's flops north to
+# south, sized so that every clk chain has the same length, partition flops
+# included. Chain 8 takes the cfg_clk flops. The synchronizers' first
+# stages stay plain flops and so never join a chain.
+
+# Clock port behind a register's clock pin, through buffers and clock gates
+proc clock_port_of {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Orders flops as a path that always steps to the nearest flop not yet
+# taken, starting from the one nearest to x y. Against a snake through
+# 50 um columns of the band this took a fifth off the scan wire and the
+# placed top's global route overflow from 854 tracks to 40.
+proc nearest_path {flops x y} {
+  set left {}
+  foreach inst $flops { lappend left [list $inst {*}[$inst getLocation]] }
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend path $inst
+    set left [lreplace $left $best $best]
+  }
+  return $path
+}
+
+# Chain order of the partition, one list of flop names per scan input
+proc read_partition_chains {path} {
+  set chains [dict create]
+  set in [open $path]
+  set current ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^chain \d+ (\S+) \S+ \d+$} $line -> current]} {
+      dict set chains $current {}
+    } elseif {$current ne "" && [string trim $line] ne ""} {
+      dict lappend chains $current [string trim $line]
+    }
+  }
+  close $in
+  if {[dict size $chains] == 0} { error "scan_chains: no chain in $path" }
+  return $chains
+}
+
+# Takes a pin off its tie cell or dangling net and puts it on net.
+proc move_pin {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old eq "NULL"} return
+  foreach other [$old getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      if {[string match sky130_fd_sc_hd__conb_* [[$driver getMaster] getName]]} {
+        $other disconnect
+        remove_idle_tie $driver
+      }
+    }
+  }
+  drop_net_if_empty $old
+}
+
+# A buffer at a port, placed at its pin and legalized with the rest
+proc port_buffer {name port_bterm input_net output_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output_net
+  lassign [$port_bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc stitch_top_chains {partition_chain_file report} {
+  set block [ord::get_db_block]
+  set partition_chains [read_partition_chains $partition_chain_file]
+
+  # scan flops by clock
+  set core_flops {}
+  set cfg_flops {}
+  foreach inst [scan_flops] {
+    switch [clock_port_of $inst] {
+      clk { lappend core_flops $inst }
+      cfg_clk { lappend cfg_flops $inst }
+      default { error "scan_chains: [$inst getName] is clocked by neither clk nor cfg_clk" }
+    }
+  }
+
+  # partition segments: chains 2j and 2j+1 of partition k/2 for chain k
+  set segments {}
+  set segment_lengths {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set sector [$block findInst "u_sector[expr {$chain / 2}]"]
+    if {$sector eq "NULL"} { error "scan_chains: no partition u_sector[expr {$chain / 2}]" }
+    set pair {}
+    set length 0
+    foreach inner [list [expr {2 * ($chain % 2)}] [expr {2 * ($chain % 2) + 1}]] {
+      set flops [dict get $partition_chains "scan_in\[$inner\]"]
+      lappend pair [list $sector $inner $flops]
+      incr length [llength $flops]
+    }
+    lappend segments $pair
+    lappend segment_lengths $length
+  }
+
+  # band sizes that even out the whole chains
+  set total [expr {[llength $core_flops] + [tcl::mathop::+ {*}$segment_lengths]}]
+  set shares {}
+  set given 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set whole [expr {($chain + 1) * $total / 8 - $chain * $total / 8}]
+    set share [expr {$whole - [lindex $segment_lengths $chain]}]
+    if {$share < 0} { error "scan_chains: chain $chain is full inside the partition" }
+    lappend shares $share
+    incr given $share
+  }
+  if {$given != [llength $core_flops]} { error "scan_chains: bands hold $given flops of [llength $core_flops]" }
+
+  set by_height {}
+  foreach inst $core_flops { lappend by_height [list $inst [lindex [$inst getLocation] 1]] }
+  set by_height [lmap item [lsort -integer -decreasing -index 1 $by_height] {lindex $item 0}]
+
+  set out [open $report w]
+  set first 0
+  for {set chain 0} {$chain <= 8} {incr chain} {
+    if {$chain < 8} {
+      set share [lindex $shares $chain]
+      set band [lrange $by_height $first [expr {$first + $share - 1}]]
+      incr first $share
+      set pair [lindex $segments $chain]
+      set sector [lindex $pair 0 0]
+      set start [list [[$sector getBBox] xMax] [lindex [[$sector findITerm {scan_out[0]}] getAvgXY] 2]]
+    } else {
+      set band $cfg_flops
+      set pair {}
+      set start [lrange [[$block findBTerm {scan_in[8]}] getFirstPinLocation] 1 2]
+    }
+    set band [nearest_path $band {*}$start]
+    set span 0
+    foreach from [lrange $band 0 end-1] to [lrange $band 1 end] {
+      lassign [$from getLocation] x0 y0
+      lassign [$to getLocation] x1 y1
+      incr span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set names {}
+
+    # scan input buffer
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    port_buffer "scan_chain_${chain}_in_buf" $scan_in [port_net $block "scan_in\[$chain\]"] $previous
+
+    foreach segment $pair {
+      lassign $segment sector inner flops
+      move_pin [$sector findITerm "scan_in\[$inner\]"] $previous
+      set previous [output_net $block $sector "scan_out\[$inner\]"]
+      foreach flop $flops { lappend names "[$sector getName]/$flop" }
+    }
+    foreach inst $band {
+      move_pin [$inst findITerm SCD] $previous
+      set q_pin [expr {[$inst findITerm Q] ne "NULL" ? "Q" : "Q_N"}]
+      set previous [output_net $block $inst $q_pin]
+      lappend names [$inst getName]
+    }
+
+    # scan output buffer in place of the tie cell
+    set old [$scan_out getNet]
+    set port [odb::dbNet_create $block "scan_chain_${chain}_out"]
+    $scan_out disconnect
+    $scan_out connect $port
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {![string match sky130_fd_sc_hd__conb_* [[$driver getMaster] getName]]} {
+          error "scan_chains: scan_out\[$chain\] is driven by [$driver getName], not by a tie cell"
+        }
+        $iterm disconnect
+        remove_idle_tie $driver
+      }
+      drop_net_if_empty $old
+    }
+    port_buffer "scan_chain_${chain}_out_buf" $scan_out $previous $port
+
+    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
+    foreach name $names { puts $out $name }
+    utl::info FLW 925 [format "scan_chains: chain %d, %d flops, %d of them the top's over %.0f um" \
+      $chain [llength $names] [llength $band] [expr {$span / 1000.0}]]
+  }
+  close $out
+}
