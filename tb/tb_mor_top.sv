@@ -1,4 +1,4 @@
-// Self-checking testbench of mor_top; vectors from tests/cases, runs in tb/README.rst
+// Self-checking testbench of mor_top, driven by the reference model's vectors
 `timescale 1ns/1ps
 
 module tb_mor_top;
