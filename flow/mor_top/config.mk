@@ -93,3 +93,15 @@ export DONT_BUFFER_PORTS = 0
 export PRE_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MOR_TOP_FLOW)/place_repair.tcl
+
+# clock tree
+# Timing is repaired in the hook, once the constraints have been read again
+# against the built tree, so the flow's own repair is skipped.
+export PRE_CTS_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MOR_TOP_FLOW)/cts.tcl
+export MOR_FLOW_SDC = $(MOR_ROOT)/constraints/mor_top.flow.sdc
+
+# Hold is repaired at the fast corner with this much in hand, for the
+# difference between the flow's wire estimate and the extracted minimum RC.
+export HOLD_SLACK_MARGIN = 0.1

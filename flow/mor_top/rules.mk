@@ -15,6 +15,7 @@ TOP_CONGESTION_REPORT := $(BUILD)/mor_top/place_congestion.txt
 TOP_FLOORPLAN_SCRIPTS := flow/mor_top/config.mk flow/mor_top/floorplan.tcl flow/mor_top/macro_place.tcl \
   flow/mor_top/pins.tcl flow/mor_top/tapcell.tcl flow/mor_top/regions.tcl flow/mor_top/pdn.tcl \
   flow/mor_top/supply_pins.tcl flow/common/scan.tcl
+TOP_CTS_SCRIPTS := flow/mor_top/cts.tcl flow/mor_top/clock_arrivals.tcl constraints/mor_top.flow.sdc tools/top.mk
 TOP_PLACE_SCRIPTS := flow/mor_top/blockages.tcl flow/mor_top/global_place.tcl flow/mor_top/scan_chains.tcl \
   flow/mor_top/sram_buffers.tcl flow/mor_top/place_repair.tcl $(SECTOR_RESULTS)/scan_chains.txt
 
@@ -22,9 +23,10 @@ TOP_PLACE_SCRIPTS := flow/mor_top/blockages.tcl flow/mor_top/global_place.tcl fl
 $(TOP_SRAM_LEF): $(SRAM_LEF) flow/mor_top/sram_lef.py
 	python3 flow/mor_top/sram_lef.py $< $@
 
-.PHONY: top-floorplan top-place top-timing top-congestion top-image
+.PHONY: top-floorplan top-place top-timing top-congestion top-image top-cts
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST)
+top-cts: $(TOP_RESULTS)/4_cts.odb
 top-timing: $(TOP_PLACE_REPORT)
 top-congestion: $(TOP_CONGESTION_REPORT)
 top-image: runs/mor_top_place.png
