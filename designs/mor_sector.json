@@ -54,6 +54,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",
+      "+test=pairs",
       "+test=regport",
       "+test=framing",
       "+test=resets +part=traffic",
