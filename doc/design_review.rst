@@ -29,7 +29,7 @@ First review
        misplaced strobe, discards the half crossing and sets FRAME_ERROR.
      - bench ``test=framing``: reset released in each phase of the frame,
        strobe early and late
-     - open
+     - passes (run ``framing``)
    * - DR-2
      - With DUP_FRACTION 8 and MIN_STATIONS 2, a one-station slot 0 removed a
        clean four-station slot 1 and was then cut itself, so the sector sent
@@ -37,7 +37,7 @@ First review
      - serious
      - The station cut is made on the raw hits before duplicate removal.
      - directed case in ``test=directed``, checked against the model
-     - open
+     - passes (run ``directed``)
    * - DR-3
      - The 40-input popcount and F times the count did not fit one cycle at
        ss (11.3 to 13.7 ns).
@@ -45,7 +45,7 @@ First review
      - F times each count moved to cycle 3.
      - placed timing of ``mor_sector`` at ss, worst paths of the count and
        duplicate stages
-     - open
+     - met: +0.95 ns at ss after routing, worst path F times count into ``c3_duplicate`` (``mor_sector_signoff_3``)
    * - DR-4
      - A core reset just after the core raised done let ``cfg_ack`` rise while
        the core was still in reset.
@@ -54,7 +54,7 @@ First review
        request is taken again after the reset and acknowledged once.
      - bench ``test=resets``: ``rst_n`` at its minimum length in each
        ``clk`` cycle of a register transfer
-     - open
+     - passes (run ``resets +part=transfer``)
    * - DR-5
      - A reset near a clock edge, or a ``test_mode`` exit after a shift, could
        write one table copy, a partly changed address, or both.
@@ -62,10 +62,13 @@ First review
      - SRAM inputs come from registers without asynchronous reset; chip
        selects are forced off by a ``clk``-aligned reset copy and by
        ``test_mode``; ``rst_n`` must be low when ``test_mode`` changes.
+       The scan exit run showed that the reset copy needs a ``clk`` edge
+       before ``test_mode`` falls, so the interface asks for two edges on
+       each side of the change.
      - bench ``test=resets``: table writes cut by ``rst_n`` in each cycle,
        both copies read back; scan shift simulation ending with a
        ``test_mode`` exit under reset and a table compare
-     - open
+     - bench passes (run ``resets +part=transfer``); scan exit run waits for the top's chains
    * - DR-6
      - ``cfg_rdata`` came from a ``clk`` register, about -14 ns against its
        25 ns ``cfg_clk`` budget.
@@ -74,7 +77,7 @@ First review
        the synchronized done level rises.
      - ``mor_top`` timing in ``func``: port paths are ``cfg_clk`` paths, the
        crossing a bounded qualified path
-     - open
+     - open: the top's whole sign-off
    * - DR-7
      - The SRAM's 0.04 ns limit on address and mask pins is met by no cell
        at ss, so the electrical check fails and repair stops.
@@ -82,19 +85,19 @@ First review
      - Run-time copy of the view without the limit, a limit in the SDC, the
        pins listed with their reason, a strong buffer at each pin.
      - electrical check at ``mor_top`` with the listed pins
-     - open
+     - open: the top's whole sign-off
    * - DR-8
      - A THRESH read while running was specified two ways.
      - minor
      - THRESH reads always; writes only while paused.
      - bench ``test=regport``: THRESH read while running
-     - open
+     - passes (run ``regport``)
    * - DR-9
      - The north edge has 85 pins, not 86.
      - minor
      - Pin count corrected.
      - pin placement check of ``mor_top``
-     - open
+     - passes: 1,326 top pins on their edges and on met3 (``targets-check``)
    * - DR-10
      - The SRAM read budget left out the output load and the typical-only
        derate.
@@ -102,7 +105,7 @@ First review
      - 0.43 ns at 6.9 fF with the derate, 0.56 ns at 27.6 fF; capture
        registers within about 100 um of their pins.
      - SRAM capture paths in ``mor_top`` timing at ss, marked as estimates
-     - open
+     - open: the top's whole sign-off; +3.27 ns at placement, an estimate
 
 Second review
 -------------
@@ -127,7 +130,7 @@ Second review
      - structure: the held registers have no reset pin in the netlist; bench
        ``test=resets``: ``cfg_rst_n`` in each cycle of a table write, table
        read back
-     - open
+     - passes (run ``resets +part=transfer``)
    * - R2-2
      - A core reset just before a ``cfg_clk`` edge cleared the done
        synchronizer but not the request level, and the port hung.
@@ -136,7 +139,7 @@ Second review
        ``cfg_ack`` share one reset, which both resets assert.
      - bench ``test=resets``: ``rst_n`` at its minimum length in each cycle
        of a register transfer
-     - open
+     - passes (run ``resets +part=transfer``)
    * - R2-3
      - A core reset during a table write could reach copy B's chip select
        before the edge and copy A's after it.
@@ -144,12 +147,13 @@ Second review
      - One register starts the write and drives both copies, and the table
        access control is reset by the ``clk``-aligned reset copy.
      - bench ``test=resets``: table writes cut by ``rst_n`` in each cycle
-     - open
+     - passes (run ``resets +part=transfer``)
    * - R2-4
      - The top could not tell a valid link without survivors from an idle
        link, so ``res_valid`` and ``res_crossing`` were lost.
      - serious
      - The partition has a registered output ``out_link_valid``; the top
        takes ``res_valid`` and ``res_crossing`` from it.
-     - directed case with only link 0 valid and no survivor
-     - open
+     - directed cases ``link3_valid_no_survivor`` and
+       ``all_empty_valid_links``
+     - passes (run ``directed``)
