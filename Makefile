@@ -329,3 +329,9 @@ targets-check-bad:
 	grep -q "^FAIL  mor_top: latency \[17.0, 16.0, 17.0\]" $(CHECKS)/targets_bad.txt
 	grep -q "^FAIL  flat func ss_100C_1v60: .* +0.750 ns apart" $(CHECKS)/targets_bad.txt
 	@echo "targets-check-bad: the check failed on the bad case, as it must"
+
+# whole sign-off: both levels from the sources to GDS, the sign-off command on
+# each, then the project's own checks on the final netlists
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

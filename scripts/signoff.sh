@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off command on each and then the
+# project's own checks, and ends with the count of steps passed and failed.
+set -u
+cd "$(dirname "$0")/.."
+logs=build/signoff_all
+mkdir -p "$logs"
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s)"
+    fi
+    grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|N/A) " "$logs/$name.log" | sed 's/^/      /'
+}
+
+# partition, then the top that places it
+step sector-build make THREADS="$threads" sector-gds sector-views
+step sector-signoff signoff run signoff/mor_sector.toml -j "$threads"
+step top-build make THREADS="$threads" top-gds
+step top-signoff signoff run signoff/mor_top.toml -j "$threads"
+
+# what the sign-off command does not check
+step scan-shift make CHECK_STAGE=final scan-sim
+step four-state make CHECK_STAGE=final four-state
+step flat-timing make CHECK_STAGE=final flat-timing
+step targets make CHECK_STAGE=final targets-check
+
+for name in "${failures[@]}"; do
+    echo "failed: $name (log in $logs/$name.log)"
+done
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
