@@ -17,7 +17,7 @@ export SDC_FILE ?= $(MOR_ROOT)/constraints/mor_top.flow.sdc
 # Both SRAM views are run-time copies: the LEF with a gate area on each
 # input (sram_lef.py), the Liberty with a looser slew limit on the address
 # and mask pins (flow/common/sram_liberty.py). The sector views come from
-# the partition's flow.
+# the partition's flow, and its LEF carries the gate areas of its inputs.
 export MOR_SRAM_LEF ?= $(MOR_BUILD)/mor_top/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
 export MOR_SRAM_LIB ?= $(MOR_BUILD)/common/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 export MOR_SECTOR_VIEWS ?= $(MOR_BUILD)/mor_sector/views
@@ -37,7 +37,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The core's height holds the SRAM column: four rows of 446.46 um, channels
-# of 71.04, 84.84 and 71.04 um between them, 65.66 um above and 59.50 um
+# of 71.04, 98.64 and 71.04 um between them, 58.76 um above and 52.60 um
 # below (2137.92 um). The middle channel is the widest because partitions 1
 # and 2 face it. From west to east the core holds the 25 um link strip, a
 # partition, the 100 um gap to copy A, both copies with their 70 um channel
@@ -50,7 +50,7 @@ export MOR_WEST_STRIP = 25
 export MOR_SECTOR_CHANNEL = 30
 export MOR_SRAM_GAP_WEST = 100
 export MOR_SRAM_COLUMN_CHANNEL = 70
-export MOR_SRAM_ROW_PITCHES = 517.5 531.3 517.5
+export MOR_SRAM_ROW_PITCHES = 517.5 545.1 517.5
 export MOR_SRAM_GRID = 6.9
 export MOR_SRAM_TOP_OFFSET = 0.8
 export MOR_MACRO_HALO = 2.5
@@ -94,14 +94,5 @@ export PRE_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MOR_TOP_FLOW)/place_repair.tcl
 
-# clock tree
-# Timing is repaired in the hook, once the constraints have been read again
-# against the built tree, so the flow's own repair is skipped.
-export PRE_CTS_TCL = $(MOR_ROOT)/flow/common/tie_padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MOR_TOP_FLOW)/cts.tcl
-export MOR_FLOW_SDC = $(MOR_ROOT)/constraints/mor_top.flow.sdc
-
-# Hold is repaired at the fast corner with this much in hand, for the
-# difference between the flow's wire estimate and the extracted minimum RC.
-export HOLD_SLACK_MARGIN = 0.1
+# clock tree, routing and fill
+include $(MOR_ROOT)/flow/mor_top/route.mk

@@ -1,9 +1,12 @@
-# mor_top strong buffers at the SRAM address and mask pins
+# mor_top strong buffers at the SRAM input pins
 
-# Each address and mask pin gets its own buf_8 just outside the SRAM's halo,
-# kept by dont_touch, so the pin sees one short wire from a strong driver.
-# The macro's own 0.04 ns slew limit is met by no cell at the slow corner.
-# Pins tied to a constant need no buffer.
+# Each address, mask, data, chip select and write enable pin gets its own
+# buf_8 just outside the SRAM's halo, kept by dont_touch, so the pin sees
+# one short wire from a strong driver. On the address and mask pins the
+# macro's own 0.04 ns slew limit is met by no cell at the slow corner. On
+# the others the long wires to copy B, which cross copy A on met5, ended at
+# the SRAM pin and broke the antenna rule. Pins tied to a constant need no
+# buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {$::env(MOR_MACRO_HALO) + 2.0}]
@@ -14,7 +17,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^(addr0|addr1|wmask0)\[} $pin]} continue
+    if {![regexp {^(addr0|addr1|wmask0|din0)\[|^(csb0|csb1|web0)$} $pin]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} { error "sram_buffers: [$inst getName]/$pin is unconnected" }
     set constant 0
@@ -40,4 +43,4 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-utl::info FLW 921 "sram_buffers: $count SRAM address and mask pins buffered"
+utl::info FLW 921 "sram_buffers: $count SRAM input pins buffered"
