@@ -35,3 +35,35 @@ $(TOP_CONGESTION_REPORT): $(TOP_RESULTS)/3_place.odb flow/mor_top/congestion.tcl
 
 $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) CTS_ARGS="$(TOP_CTS_ARGS)" do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_SCRIPTS)
+	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_SCRIPTS)
+	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) &: $(TOP_RESULTS)/5_route.odb
+	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-finish
+
+# GDS by the stream-out of the stock flow with the SRAM's and the
+# partition's GDS merged in, then the top's pin shapes copied to drawn metal
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(SECTOR_FINAL_GDS) flow/common/gds_pins.py
+	$(call orfs,mor_top) MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) do-gds
+	klayout -zz -rd gds=$@ -rd layers="$(TOP_PIN_LAYERS)" -r flow/common/gds_pins.py
+
+# Timing of the routed top on extracted wires, in both modes at each corner,
+# one session each. Each corner's SPEF is kept beside the final DEF.
+$(TOP_FINAL_REPORT): $(TOP_RESULTS)/6_final.odb flow/mor_top/report_stage.tcl flow/mor_top/clock_arrivals.tcl \
+    constraints/mor_top.func.sdc constraints/mor_top.shift.sdc
+	mkdir -p $(@D)
+	for mode in func shift; do for corner in slow typical fast; do \
+	  MOR_ROOT=$(CURDIR) MOR_TOP_FLOW=$(CURDIR)/flow/mor_top MOR_SECTOR_VIEWS=$(CURDIR)/$(TOP_SECTOR_VIEWS) \
+	    MOR_SRAM_LIB=$(CURDIR)/$(SRAM_LIB) REPORT_DATABASE=$(TOP_RESULTS)/6_final.odb REPORT_CORNER=$$corner \
+	    REPORT_SDC=constraints/mor_top.$$mode.sdc REPORT_PARASITICS=extracted \
+	    REPORT_SPEF=$(@D)/$$corner.spef \
+	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_top/report_stage.tcl > $(@D)/$${mode}_$$corner.txt 2>&1 \
+	    || { tail -20 $(@D)/$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+	for corner in slow typical fast; do cp $(@D)/$$corner.spef $(TOP_RESULTS)/6_final_$$corner.spef; done
+	grep -H -E "^(wns|tns|hold wns|setup violating|hold violating|clock pin|clk flops|SRAM|partition reg)" $(@D)/*_*.txt > $@
+	cat $@
