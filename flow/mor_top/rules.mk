@@ -53,7 +53,7 @@ runs/mor_top_place.png: $(TOP_PLACED_DEF) flow/mor_top/picture.tcl
 	  openroad -exit -no_init flow/mor_top/picture.tcl > $(BUILD)/mor_top/image.log 2>&1 || { tail -20 $(BUILD)/mor_top/image.log; exit 1; }
 
 # layout picture of the routed top
-runs/mor_top_route.png: $(TOP_FINAL_DEF) flow/mor_top/picture.tcl
+runs/mor_top_route.png: $(TOP_FINAL_DEF) flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 \
 	  IMAGE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(TOP_SRAM_LEF) $(TOP_SECTOR_LEF)" \
-	  openroad -exit -no_init flow/mor_top/picture.tcl > $(BUILD)/mor_top/route_image.log 2>&1 || { tail -20 $(BUILD)/mor_top/route_image.log; exit 1; }
+	  openroad -exit -no_init flow/common/image.tcl > $(BUILD)/mor_top/route_image.log 2>&1 || { tail -20 $(BUILD)/mor_top/route_image.log; exit 1; }
