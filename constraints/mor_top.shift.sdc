@@ -55,17 +55,17 @@ set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_outside -max 25.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
-# south edge: scan, chains 0 to 7 on clk and chain 8 on cfg_clk
-set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# south edge: scan, chains 0 to 10 on clk and chain 11 on cfg_clk
+set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$core_outside -max 5.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_output_delay {*}$core_outside -max 5.6 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$cfg_outside -max 25.0 [get_ports scan_in[8]]
-set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[8]]
-set_output_delay {*}$cfg_outside -max 25.0 [get_ports scan_out[8]]
-set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$cfg_outside -max 25.0 [get_ports scan_in[11]]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[11]]
+set_output_delay {*}$cfg_outside -max 25.0 [get_ports scan_out[11]]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[11]]
 
 # rst_n and cfg_rst_n are asserted asynchronously and released through
 # synchronizers of their own clock, so no recovery check against a clock

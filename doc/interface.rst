@@ -38,10 +38,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable; also forces every clock gate open
-   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, out
-     - scan chains 0 to 7 in the ``clk`` domain, chain 8 in the ``cfg_clk``
-       domain; ``scan_out`` is driven low until the chains are stitched
+     - scan chains 0 to 10 in the ``clk`` domain, chain 11 in the
+       ``cfg_clk`` domain; ``scan_out`` is driven low until the chains are stitched
 
 In the mode ``shift`` both clock ports carry the 25 MHz scan clock in phase.
 

@@ -249,8 +249,8 @@ The top's die is 2,200 by 2,150 um.
 - East of them the eight SRAMs (455.3 by 446.46 um each) stand in four rows
   of two, unrotated (R0 or MX), one row per sector beside its partition,
   copy A west and copy B east. A 100 um gap separates the partitions from
-  copy A and a 70 um channel the two columns. The rows stand 517.5, 531.3
-  and 517.5 um apart (channels of 71.04, 84.84 and 71.04 um), with each top
+  copy A and a 70 um channel the two columns. The rows stand 517.5, 545.1
+  and 517.5 um apart (channels of 71.04, 98.64 and 71.04 um), with each top
   edge 0.8 um above a multiple of 6.9 um, where the router reaches the pins.
   The middle channel is the widest because partitions 1 and 2 both face it.
   These channels hold the address multiplexers and the capture registers
@@ -282,9 +282,9 @@ The top's die is 2,200 by 2,150 um.
        ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
      - 85
    * - south
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``,
-       ``scan_out[8:0]``
-     - 22
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``
+     - 28
 
 All top pins are on met3. The top routes on met1 to met5.
 
@@ -304,9 +304,14 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop except the first stage of each
 synchronizer. The partition has four chains, stitched by location after
-global placement. The top joins them with its own segments into eight
-chains of at most about 1,300 flip-flops in the ``clk`` domain, plus one
-chain in the ``cfg_clk`` domain. Clock gates are
+global placement. The top joins them with its own segments into chains of
+at most about 1,300 flip-flops in the ``clk`` domain, plus one chain in the
+``cfg_clk`` domain. The partitions hold 4 x 2,291 flip-flops and the top
+about 4,140 of its own in the ``clk`` domain, so 13,300 flip-flops need at
+least eleven chains (1,210 each): five run through two partition chains and
+a short band of the top's flip-flops, six through one partition chain and a
+longer band. Eight chains, the first estimate, would hold 1,663 each. This
+takes the south edge from 22 to 28 pins. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper, with ``scan_en`` on SCE.
 In test mode the SRAM chip selects are held inactive, so shifting cannot
 write the tables.

@@ -7,8 +7,8 @@ module mor_top (
   input  logic         cfg_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [8:0]   scan_in,
-  output logic [8:0]   scan_out,
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out,
   input  logic         sl_first,
   input  logic [255:0] sl0_data,
   input  logic         sl0_valid,
@@ -53,7 +53,7 @@ module mor_top (
   end
 
   // Scan chains are stitched after placement
-  assign scan_out = 9'd0;
+  assign scan_out = 12'd0;
 
   // Register port
   logic        req_level;

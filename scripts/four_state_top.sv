@@ -26,7 +26,7 @@ module four_state_top;
   logic cfg_we = 1'b0;
   logic [15:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
-  wire [8:0] scan_out;
+  wire [11:0] scan_out;
   wire [127:0] res_data;
   wire res_valid;
   wire res_first;
@@ -41,7 +41,7 @@ module four_state_top;
     .cfg_rst_n    (cfg_rst_n),
     .test_mode    (1'b0),
     .scan_en      (1'b0),
-    .scan_in      (9'd0),
+    .scan_in      (12'd0),
     .scan_out     (scan_out),
     .sl_first     (sl_first),
     .sl0_data     (256'd0),

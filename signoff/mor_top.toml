@@ -34,14 +34,14 @@ modes = ["shift"]
 input_ns = [0.0, 25.0]
 output_ns = [0.0, 25.0]
 
-# scan ports in both modes: chains 0 to 7 take the link and result budgets
-# of clk, chain 8 the register port's budgets of cfg_clk
+# scan ports in both modes: chains 0 to 10 take the link and result budgets
+# of clk, chain 11 the register port's budgets of cfg_clk
 [[timing.port]]
-name = "scan_in[8]"
+name = "scan_in[11]"
 input_ns = [0.0, 25.0]
 
 [[timing.port]]
-name = "scan_out[8]"
+name = "scan_out[11]"
 output_ns = [0.0, 25.0]
 
 [[timing.port]]
