@@ -70,3 +70,33 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - die 707.48 x 361.76 um
+   * - ``mor_top_route``
+     - 1666560
+     - ``mor_top``
+     - GDS, eight clk scan chains of 1,663 flops
+     - +1.214
+     - 0
+     - +0.095 (ff)
+     - one edge one track over the 20% reserve
+     - 0 router, 0 deck
+     - cells 262,274 um2 (25,683 cells), 62.9% with taps and macros
+   * - ``mor_top_signoff_1``
+     - 5bbf2df
+     - ``mor_top``
+     - whole sign-off, FAIL on ``equiv``, ``rtl`` and ``sdc`` (configuration)
+     - +1.214
+     - 0
+     - +0.095 (ff)
+     - as above
+     - 0
+     - as above
+   * - ``mor_top_signoff_2``
+     - 4391abb
+     - ``mor_top``
+     - whole sign-off, SIGNOFF PASS
+     - +1.214
+     - 0
+     - +0.095 (ff)
+     - as above
+     - 0
+     - as above
