@@ -240,11 +240,19 @@ it.
 Top
 ~~~
 
-The top's die is 2,200 by 2,150 um.
+The top's die is 2,200 by 2,150 um, and its core runs from (5.52, 5.44) to
+(2194.20, 2143.36) um, two sites and two rows in from the die edge. The
+height follows from the SRAM column: four rows of 446.46 um at pitches of
+517.5, 545.1 and 517.5 um, with 65 um north and 59 um south of the column
+for the register port and the clock, reset and scan entry, make 2,150 um.
+The width is the 25 um link strip, the 707.48 um partitions, the 100 um gap,
+two SRAMs with their 70 um channel (980.6 um), the 40 um corridor and the
+sort region of about 335 um, which is 34% full at placement, so the die could
+shrink by about 60 um if the partition stays at its present outline.
 
 - The four partitions are stacked north to south in sector order, 25 um from
-  the west edge, with plain channels of 30 um between them:
-  4 x 361.76 + 3 x 30 = 1,537 um. The strip to their west holds the link
+  the west edge, with plain channels of 29.92 um between them:
+  4 x 361.76 + 3 x 29.92 = 1,537 um. The strip to their west holds the link
   input buffers.
 - East of them the eight SRAMs (455.3 by 446.46 um each) stand in four rows
   of two, unrotated (R0 or MX), one row per sector beside its partition,
