@@ -73,9 +73,16 @@ export MOR_PINS_SOUTH = clk rst_n test_mode scan_en scan_in* scan_out*
 export MOR_SUPPLY_PIN_LAYER = met5
 
 # scan
-# The clk chains pass through the partitions' own chains, in the order that
-# the partition's stitcher wrote.
-export MOR_SCAN_CHAINS = 9
+# Chains 0 to 10 are on clk and chain 11 on cfg_clk. The partitions hold
+# 4 x 2,291 clk flops and the top about 4,140, so eleven clk chains hold
+# about 1,210 each. Clk chain k takes the partition chains of entry k below
+# (PARTITION:CHAIN[,CHAIN]), in the order that the partition's stitcher
+# wrote, and then a band of the top's flops. Five chains take two partition
+# chains and a short band, six take one and a long band. Partition 1 takes
+# both of its pairs because the fewest of the top's flops lie beside it, so
+# each band stays level with its partition.
+export MOR_SCAN_CHAINS = 12
+export MOR_SCAN_SEGMENTS = 0:0,1 0:2 0:3 1:0,1 1:2,3 2:0,1 2:2 2:3 3:0,1 3:2 3:3
 export MOR_SCAN_SKIP = *.meta*
 export MOR_SECTOR_CHAINS ?= $(MOR_BUILD)/mor_sector/flow/results/sky130hd/mor_sector/base/scan_chains.txt
 

@@ -4,7 +4,7 @@
 source $::env(MOR_ROOT)/flow/common/scan.tcl
 source $::env(MOR_TOP_FLOW)/scan_chains.tcl
 
-stitch_top_chains $::env(MOR_SECTOR_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
+stitch_top_chains $::env(MOR_SECTOR_CHAINS) $::env(MOR_SCAN_SEGMENTS) $::env(RESULTS_DIR)/scan_chains.txt
 source $::env(MOR_TOP_FLOW)/sram_buffers.tcl
 
 # the port buffers of the chains join the supplies

@@ -147,7 +147,7 @@ spread_pins north $north $sector_left $sector_right
 set gap_middle [expr {$sector_right + $::env(MOR_SRAM_GAP_WEST) / 2.0}]
 spread_pins south [list rst_n clk test_mode scan_en] [expr {$gap_middle - 20}] [expr {$gap_middle + 20}]
 set scan {}
-for {set chain 0} {$chain < 9} {incr chain} {
+for {set chain 0} {$chain < $::env(MOR_SCAN_CHAINS)} {incr chain} {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins south $scan $sector_left $sector_right

@@ -1,11 +1,11 @@
 # mor_top scan chains through the partitions, stitched by location
 
-# Clk chain k belongs to partition k/2. It runs from scan_in[k] through two
-# of that partition's chains and then through a band of the top's own clk
-# flops, and ends at scan_out[k]. The bands split the top's flops north to
-# south, sized so that every clk chain has the same length, partition flops
-# included. Chain 8 takes the cfg_clk flops. The synchronizers' first
-# stages stay plain flops and so never join a chain.
+# Each clk chain runs from its scan input through one or two chains of one
+# partition, as MOR_SCAN_SEGMENTS lists them, and then through a band of the
+# top's own clk flops to its scan output. The bands split the top's flops
+# north to south, sized so that every clk chain has the same length,
+# partition flops included. The last chain takes the cfg_clk flops. The
+# synchronizers' first stages stay plain flops and so never join a chain.
 
 # Clock port behind a register's clock pin, through buffers and clock gates
 proc clock_port_of {inst} {
@@ -103,9 +103,44 @@ proc port_buffer {name port_bterm input_net output_net} {
   return $buffer
 }
 
-proc stitch_top_chains {partition_chain_file report} {
+# Reads PARTITION:CHAIN[,CHAIN] for each clk chain and returns, per chain,
+# its list of {partition inner_chain flops}. Every chain of every partition
+# must be taken exactly once.
+proc partition_segments {segments partition_chains} {
   set block [ord::get_db_block]
-  set partition_chains [read_partition_chains $partition_chain_file]
+  set plans {}
+  set taken [dict create]
+  foreach segment $segments {
+    if {![regexp {^(\d+):(\d+(,\d+)*)$} $segment -> index inner_list]} {
+      error "scan_chains: segment $segment is not PARTITION:CHAIN\[,CHAIN\]"
+    }
+    set sector [$block findInst "u_sector$index"]
+    if {$sector eq "NULL"} { error "scan_chains: no partition u_sector$index" }
+    set plan {}
+    foreach inner [split $inner_list ,] {
+      if {![dict exists $partition_chains "scan_in\[$inner\]"]} { error "scan_chains: the partition has no chain $inner" }
+      if {[dict exists $taken $index:$inner]} { error "scan_chains: chain $inner of u_sector$index is taken twice" }
+      dict set taken $index:$inner 1
+      lappend plan [list $sector $inner [dict get $partition_chains "scan_in\[$inner\]"]]
+    }
+    lappend plans $plan
+  }
+
+  set partitions 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mor_sector"} { incr partitions }
+  }
+  set expected [expr {$partitions * [dict size $partition_chains]}]
+  if {[dict size $taken] != $expected} {
+    error "scan_chains: the segments take [dict size $taken] of the partitions' $expected chains"
+  }
+  return $plans
+}
+
+proc stitch_top_chains {partition_chain_file segments report} {
+  set block [ord::get_db_block]
+  set plans [partition_segments $segments [read_partition_chains $partition_chain_file]]
+  set clk_chains [llength $plans]
 
   # scan flops by clock
   set core_flops {}
@@ -118,29 +153,18 @@ proc stitch_top_chains {partition_chain_file report} {
     }
   }
 
-  # partition segments: chains 2j and 2j+1 of partition k/2 for chain k
-  set segments {}
+  # band sizes that even out the whole chains
   set segment_lengths {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set sector [$block findInst "u_sector[expr {$chain / 2}]"]
-    if {$sector eq "NULL"} { error "scan_chains: no partition u_sector[expr {$chain / 2}]" }
-    set pair {}
+  foreach plan $plans {
     set length 0
-    foreach inner [list [expr {2 * ($chain % 2)}] [expr {2 * ($chain % 2) + 1}]] {
-      set flops [dict get $partition_chains "scan_in\[$inner\]"]
-      lappend pair [list $sector $inner $flops]
-      incr length [llength $flops]
-    }
-    lappend segments $pair
+    foreach segment $plan { incr length [llength [lindex $segment 2]] }
     lappend segment_lengths $length
   }
-
-  # band sizes that even out the whole chains
   set total [expr {[llength $core_flops] + [tcl::mathop::+ {*}$segment_lengths]}]
   set shares {}
   set given 0
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set whole [expr {($chain + 1) * $total / 8 - $chain * $total / 8}]
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set whole [expr {($chain + 1) * $total / $clk_chains - $chain * $total / $clk_chains}]
     set share [expr {$whole - [lindex $segment_lengths $chain]}]
     if {$share < 0} { error "scan_chains: chain $chain is full inside the partition" }
     lappend shares $share
@@ -154,18 +178,18 @@ proc stitch_top_chains {partition_chain_file report} {
 
   set out [open $report w]
   set first 0
-  for {set chain 0} {$chain <= 8} {incr chain} {
-    if {$chain < 8} {
+  for {set chain 0} {$chain <= $clk_chains} {incr chain} {
+    if {$chain < $clk_chains} {
       set share [lindex $shares $chain]
       set band [lrange $by_height $first [expr {$first + $share - 1}]]
       incr first $share
-      set pair [lindex $segments $chain]
-      set sector [lindex $pair 0 0]
-      set start [list [[$sector getBBox] xMax] [lindex [[$sector findITerm {scan_out[0]}] getAvgXY] 2]]
+      set plan [lindex $plans $chain]
+      lassign [lindex $plan end] sector inner
+      set start [list [[$sector getBBox] xMax] [lindex [[$sector findITerm "scan_out\[$inner\]"] getAvgXY] 2]]
     } else {
       set band $cfg_flops
-      set pair {}
-      set start [lrange [[$block findBTerm {scan_in[8]}] getFirstPinLocation] 1 2]
+      set plan {}
+      set start [lrange [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 1 2]
     }
     set band [nearest_path $band {*}$start]
     set span 0
@@ -176,13 +200,14 @@ proc stitch_top_chains {partition_chain_file report} {
     }
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan_chains: no scan port for chain $chain" }
     set names {}
 
     # scan input buffer
     set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
     port_buffer "scan_chain_${chain}_in_buf" $scan_in [port_net $block "scan_in\[$chain\]"] $previous
 
-    foreach segment $pair {
+    foreach segment $plan {
       lassign $segment sector inner flops
       move_pin [$sector findITerm "scan_in\[$inner\]"] $previous
       set previous [output_net $block $sector "scan_out\[$inner\]"]
@@ -219,4 +244,13 @@ proc stitch_top_chains {partition_chain_file report} {
       $chain [llength $names] [llength $band] [expr {$span / 1000.0}]]
   }
   close $out
+
+  # Every scan output port must now be driven by its chain.
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out\[*\]} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![regexp {^scan_chain_\d+_out$} [$net getName]]} {
+      error "scan_chains: [$bterm getName] is not on a chain"
+    }
+  }
 }
