@@ -53,7 +53,7 @@ set_output_delay {*}$cfg_outside -max 25.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # south edge: scan, chains 0 to 10 on clk and chain 11 on cfg_clk
-set core_scan_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay {*}$core_outside -max 5.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
@@ -74,6 +74,23 @@ set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # The resets are aligned to no clock, so they get no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# test_mode changes only while rst_n is low, with two clk edges on either
+# side, and both sign-off modes hold it by case analysis. Here it is bounded
+# like the resets, by one clk period to every register that it reaches. Its
+# delay counts from the clock's edge at the pin, not from the tree, because
+# the bound ignores the capture clock's latency. Counted from the tree, the
+# path into the register port's reset bypass came out 2.25 ns short after
+# the tree and took repair that neither mode needs.
+set_input_delay -clock clk 0.0 [get_ports test_mode]
+set_max_delay 12.475 -ignore_clock_latency -from [get_ports test_mode]
+# A static pin that changes under reset, so no hold check.
+set_false_path -hold -from [get_ports test_mode]
+
+# scan_en reaches the cfg_clk flops of chain 11 from a delay that counts
+# from the clk tree's mean arrival, so its bound into them keeps the capture
+# clock's latency as well. The crossing bound below would leave it out.
+set_max_delay 12.475 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # The register port crosses from clk to cfg_clk through the two-stage
 # synchronizer of the done level, and the read data is held stable while it
