@@ -79,7 +79,8 @@ $(SECTOR_ROUTE_PROBE): $(SECTOR_RESULTS)/3_place.odb flow/mor_sector/route_probe
 	grep -E "GRT-9010|GRT-9011|^wns|^tns" $@; grep -A8 "Final congestion report" $@
 
 # Timing of the routed partition on extracted wires, in both modes at each
-# corner, one session each
+# corner, one session each. Each corner's SPEF is kept beside the final DEF,
+# where flat timing of the top reads it.
 $(SECTOR_FINAL_REPORT): $(SECTOR_RESULTS)/6_final.odb flow/mor_sector/report_stage.tcl \
     constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc
 	mkdir -p $(@D)
@@ -89,6 +90,7 @@ $(SECTOR_FINAL_REPORT): $(SECTOR_RESULTS)/6_final.odb flow/mor_sector/report_sta
 	    $(LAYOUT) -exit -threads $(THREADS) flow/mor_sector/report_stage.tcl > $(@D)/$${mode}_$$corner.txt 2>&1 \
 	    || { tail -20 $(@D)/$${mode}_$$corner.txt; exit 1; }; \
 	done; done
+	for corner in slow typical fast; do cp $(@D)/$$corner.spef $(SECTOR_RESULTS)/6_final_$$corner.spef; done
 	grep -H -E "^(wns|tns|hold wns|setup violating|hold violating|clock pin)" $(@D)/*_*.txt > $@
 	cat $@
 
