@@ -47,6 +47,7 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 include tools/tools.mk
 include flow/mor_top/rules.mk
 include tools/top.mk
+include tools/handoff.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
@@ -177,19 +178,20 @@ TARGETS_SECTOR_DEF ?= $(SECTOR_PLACED_DEF)
 TARGETS_TOP_DEF ?= $(CHECK_TOP_RESULTS)/3_place.def
 endif
 
-# The chain file is the stitcher's order, compared flop by flop.
+# The chain file is the stitcher's order, compared flop by flop. The trace
+# passes through every buffer and inverter of the slow library.
 # SCAN_EXIT_EDGES counts clk edges between the fall of rst_n and the fall of
 # test_mode at the end of the top's run.
 SCAN_SECTOR_NETLIST ?= $(CHECK_SECTOR_NETLIST)
 SCAN_SECTOR_CHAINS ?= $(SECTOR_RESULTS)/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
-SCAN_TOP_CHAINS ?=
+SCAN_TOP_CHAINS ?= $(CHECK_TOP_RESULTS)/scan_chains.txt
 SCAN_EXIT_EDGES ?= 2
 
 # $(1) level, $(2) folder, $(3) netlists, $(4) chain file, $(5) plusargs
 scan_run = rm -rf $(CHECKS)/$(2) && mkdir -p $(CHECKS)/$(2) && status=0; \
-  python3 scripts/scan_chains.py --top mor_$(1) $(if $(4),--chain-file $(4)) --out $(CHECKS)/$(2)/chains.svh \
-    $(3) > $(CHECKS)/$(2)/chains.txt || status=1; \
+  python3 scripts/scan_chains.py --top mor_$(1) --liberty $(SLOW_LIB) --chain-file $(4) \
+    --out $(CHECKS)/$(2)/chains.svh $(3) > $(CHECKS)/$(2)/chains.txt || status=1; \
   cat $(CHECKS)/$(2)/chains.txt; \
   $(call check_sim,scan_shift_$(1),$(CHECKS)/$(2),$(3),$(5)) || status=1; \
   grep -E "^(pass|FAIL|note|SCAN)|SCAN FAIL" $(CHECKS)/$(2)/sim.log || tail -20 $(CHECKS)/$(2)/sim.log; \

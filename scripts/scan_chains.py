@@ -5,11 +5,6 @@ import argparse
 import re
 import sys
 
-# cells that pass a scan bit on: input pin, output pin, inverting
-PASS_CELLS = [
-    (re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+"), "A", "X", False),
-    (re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+"), "A", "Y", True),
-]
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__(sdf|sedf)\w+")
 
 TOKEN = re.compile(r"\\\S+|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d+|[()\[\]{}:;,.=#]")
@@ -138,11 +133,60 @@ def read_netlists(paths):
     return modules
 
 
+# buffers and inverters of the cell library
+
+BRACE = re.compile(r"[{}]")
+
+
+def block_end(text, start):
+    """Returns the position after the brace that closes the block opened just before start."""
+    depth = 1
+    for brace in BRACE.finditer(text, start):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return brace.end()
+    raise SystemExit("FAIL  unbalanced braces in the Liberty file")
+
+
+def pass_cells(paths):
+    """Cells with one input and one output that is the input or its complement:
+    {cell: (input pin, output pin, inverting)}."""
+    cells = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            body = text[cell.end():block_end(text, cell.end())]
+            inputs, outputs = [], {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_body = body[pin.end():block_end(body, pin.end())]
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
+                if direction and direction.group(1) == "input":
+                    inputs.append(pin.group(1))
+                elif direction and direction.group(1) == "output":
+                    outputs[pin.group(1)] = function.group(1).replace(" ", "") if function else None
+            if len(inputs) != 1 or len(outputs) != 1:
+                continue
+            (output, function), = outputs.items()
+            while function and function.startswith("(") and function.endswith(")"):
+                function = function[1:-1]
+            name = inputs[0]
+            if function == name:
+                cells[cell.group(1)] = (name, output, False)
+            elif function in (f"!{name}", f"!({name})", f"{name}'"):
+                cells[cell.group(1)] = (name, output, True)
+        if not cells:
+            raise SystemExit(f"FAIL  no buffer or inverter in {path}")
+    return cells
+
+
 # chain tracing
 
 class Tracer:
-    def __init__(self, modules):
+    def __init__(self, modules, passing):
         self.modules = modules
+        self.passing = passing
         self.cache = {}
 
     def index(self, module):
@@ -175,16 +219,15 @@ class Tracer:
             elif master == "assign" and pin == "A":
                 seen.add(name)
                 found += self.next_links(loads, drivers, outputs, drivers[(name, "X")], parity, seen)
-            else:
-                for pattern, source, output, inverting in PASS_CELLS:
-                    if pattern.fullmatch(master) and pin == source:
-                        seen.add(name)
-                        found += self.next_links(loads, drivers, outputs, drivers.get((name, output)),
-                                                  parity ^ inverting, seen)
+            elif master in self.passing and pin == self.passing[master][0]:
+                _, output, inverting = self.passing[master]
+                seen.add(name)
+                found += self.next_links(loads, drivers, outputs, drivers.get((name, output)), parity ^ inverting, seen)
         return found
 
     def trace(self, module_name):
-        """Returns {scan_in bit: (scan_out bit or None, flops, parities, note, parity at the end)}."""
+        """Returns {scan_in bit: (scan_out bit or None, flops, parities, note, parity at the end)}. A flop is
+        named by its instance path below the module, as the stitchers write it (u_sector0/name)."""
         if module_name in self.cache:
             return self.cache[module_name]
         module = self.modules[module_name]
@@ -205,7 +248,7 @@ class Tracer:
                 elif links[0][0] == "flop":
                     _, master, name, parity = links[0]
                     seen.add(name)
-                    flops.append(f"{module_name}/{name}")
+                    flops.append(name)
                     parities.append(parity)
                     net = drivers.get((name, "Q"))
                     if net is None:
@@ -217,7 +260,7 @@ class Tracer:
                         result = (None, f"inside {name}: {inner[3]}")
                         break
                     seen.add(f"{name}/{pin}")
-                    flops += [f"{name}/{flop.split('/', 1)[1]}" for flop in inner[1]]
+                    flops += [f"{name}/{flop}" for flop in inner[1]]
                     parities += [parity ^ p for p in inner[2]]
                     parity ^= inner[4]
                     net = drivers.get((name, inner[0]))
@@ -246,6 +289,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--chain-file", help="the stitcher's chain order, compared flop by flop")
+    parser.add_argument("--liberty", action="append", required=True,
+                        help="cell library; its buffers and inverters pass a scan bit on")
     parser.add_argument("--out", required=True, help="SystemVerilog header for the shift bench")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
@@ -253,7 +298,7 @@ def main():
     modules = read_netlists(args.netlists)
     if args.top not in modules:
         raise SystemExit(f"FAIL  module {args.top} is not in the netlists")
-    chains = Tracer(modules).trace(args.top)
+    chains = Tracer(modules, pass_cells(args.liberty)).trace(args.top)
     if not chains:
         raise SystemExit(f"FAIL  {args.top} has no scan_in port")
     expected = read_chain_file(args.chain_file) if args.chain_file else {}
@@ -265,7 +310,7 @@ def main():
         ok = end == want
         text = f"{scan_in} -> {end}, {len(flops)} flops" if end else f"{scan_in}: {note}"
         if expected:
-            listed = [f"{args.top}/{name}" for name in expected.get(scan_in, [])]
+            listed = expected.get(scan_in, [])
             ok = ok and listed == flops
             if listed != flops:
                 text += f", the chain file lists {len(listed)} flops in another order" if len(listed) == len(flops) \
@@ -278,6 +323,10 @@ def main():
         lengths.append(length)
         inverted.append(parity if end else 0)
         loads.append(((parities if end else []) + [0] * length)[:length])
+
+    for scan_in in sorted(set(expected) - set(chains)):
+        print(f"FAIL  chain {scan_in} of the chain file is not a scan input of {args.top}")
+        failed += 1
 
     # Bits to shift in so that every flop ends up holding a one
     longest = max(lengths + [1])
