@@ -25,10 +25,11 @@ step() {
     grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|N/A) " "$logs/$name.log" | sed 's/^/      /'
 }
 
-# partition, then the top that places it
-step sector-build make THREADS="$threads" sector-gds sector-views
+# Partition, then the top that places it. The routed timing of each level
+# also writes each corner's SPEF, which flat timing reads.
+step sector-build make THREADS="$threads" sector-gds sector-views sector-final-timing
 step sector-signoff signoff run signoff/mor_sector.toml -j "$threads"
-step top-build make THREADS="$threads" top-gds
+step top-build make THREADS="$threads" top-gds top-final-timing
 step top-signoff signoff run signoff/mor_top.toml -j "$threads"
 
 # what the sign-off command does not check
