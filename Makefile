@@ -47,6 +47,7 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 include tools/tools.mk
 include flow/mor_top/rules.mk
 include tools/top.mk
+include tools/handoff.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
