@@ -68,7 +68,7 @@ First review
      - bench ``test=resets``: table writes cut by ``rst_n`` in each cycle,
        both copies read back; scan shift simulation ending with a
        ``test_mode`` exit under reset and a table compare
-     - bench passes (run ``resets +part=transfer``); scan exit run waits for the top's chains
+     - passes (run ``resets +part=transfer``, and ``scan-sim`` on the final netlists in ``mor_top_signoff_4``)
    * - DR-6
      - ``cfg_rdata`` came from a ``clk`` register, about -14 ns against its
        25 ns ``cfg_clk`` budget.
@@ -77,7 +77,8 @@ First review
        the synchronized done level rises.
      - ``mor_top`` timing in ``func``: port paths are ``cfg_clk`` paths, the
        crossing a bounded qualified path
-     - open: the top's whole sign-off
+     - passes: register-port outputs are ``cfg_clk`` paths and the crossings
+       a bounded qualified scheme (``mor_top_signoff_4``)
    * - DR-7
      - The SRAM's 0.04 ns limit on address and mask pins is met by no cell
        at ss, so the electrical check fails and repair stops.
@@ -85,7 +86,8 @@ First review
      - Run-time copy of the view without the limit, a limit in the SDC, the
        pins listed with their reason, a strong buffer at each pin.
      - electrical check at ``mor_top`` with the listed pins
-     - open: the top's whole sign-off
+     - passes: the electrical check holds the 168 listed pins to the SDC's
+       0.75 ns (``mor_top_signoff_4``)
    * - DR-8
      - A THRESH read while running was specified two ways.
      - minor
@@ -105,7 +107,7 @@ First review
      - 0.43 ns at 6.9 fF with the derate, 0.56 ns at 27.6 fF; capture
        registers within about 100 um of their pins.
      - SRAM capture paths in ``mor_top`` timing at ss, marked as estimates
-     - open: the top's whole sign-off; +3.27 ns at placement, an estimate
+     - met in ``mor_top_signoff_4``; +3.27 ns at placement, an estimate
 
 Second review
 -------------

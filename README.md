@@ -10,47 +10,61 @@ latency of 16 cycles, and is built on sky130 (sky130_fd_sc_hd cells and eight
 sky130_sram_1kbyte_1rw1r_8x1024_8 macros) as a sector partition placed four
 times under a top level.
 
-![placed sector partition](runs/mor_sector_place.png)
+<img src="runs/mor_top_route.png" alt="routed top level" width="400">
 
-The picture is the placed partition `mor_sector` (707 by 362 um) from the
-run `mor_sector_place`.
+The routed top (2,200 by 2,150 um, run `mor_top_route`): the four partitions
+on the west, the eight SRAMs in four rows of two, the sort in the east strip.
 
 ## Status
 
-Figures come from commit 5412d8c unless a row names another run. Nothing is
-signed off yet.
+Both levels are routed to GDS and each has passed a whole run of the sign-off
+command `signoff` (SIGNOFF PASS): `mor_sector` in `mor_sector_signoff_3`
+and again on the same layout after the top's scan change, `mor_top` in
+`mor_top_signoff_4`.
+The RTL is frozen at commit 002c3ea. The figures below come from the
+layouts of commit 25f49ab and the runs named; SRAM timing rests on the
+macro's typical-only model and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80.16 MHz (12.475 ns) at ss, 0.375 ns uncertainty, 5% OCV | partition WNS +0.794 ns at placement, ideal clocks | `mor_sector_place` |
+| Core clock, setup at ss (0.375 ns uncertainty, 5% OCV) | 12.475 ns met | partition +0.947 ns, top +1.230 ns, flat across both levels +0.802 ns | `mor_sector_signoff_3`, `mor_top_signoff_4` |
+| Hold at ff | met | partition +0.084 ns, top +0.095 ns, flat +0.104 ns | same |
+| Register-port clock | 50 ns, asynchronous | met; crossings bounded at one clk period | `mor_top_signoff_4` |
+| Scan shift | 40 ns in both clock ports | met (shift mode at ss and ff) | same |
 | Throughput | one crossing every 2 cycles | 2 cycles per crossing | testbench, `workload` run |
 | Latency | 16 cycles, fixed | 16 cycles for every crossing | testbench, every run |
-| Partition size | about 14,000 cells | 9,052 cells after synthesis at `SLOTS = 8` | `mor_sector_place` |
-| Top's own logic | about 14,000 cells | 14,656 cells after synthesis, macros included | synthesis of `mor_top` |
-| Partition utilization | 48% at the start | 48.3% at the start, 55.2% after placement | `mor_sector_place` |
-| Hold at ff | met | +0.265 ns at ss before the tree; ff not timed yet | `mor_sector_place` |
-| Static IR drop | 3% (1% partition, 2% top) | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Port budgets | links 5.0 ns in, results 5.6 ns out, register port 25 ns | met, from the mean clock arrival | `mor_top_signoff_4` |
+| Clock-pin slew at tt | 150 ps | partition 122 ps, top 113 ps | same |
+| Static IR drop | 1% partition, 2% top | 0.008%, 0.232%, 0.24% together | same |
+| DRC, LVS, antennas | clean | clean at both levels | same |
+| Partition utilization | 48% at the start | 48.3% at the start, 56.4% routed | `mor_sector_place`, `mor_sector_signoff_3` |
+| Channels between partitions | at most 30 um | 29.92 um | `mor_top_route` |
+| Scan chains | about 1,300 flops | eleven clk chains of 1,209 or 1,210 flops, one cfg_clk chain of 65, each shifted flop by flop | `mor_top_signoff_4` |
+| Partition size | about 14,000 cells | 9,052 after synthesis | `mor_sector_place` |
+| Top's own logic | about 14,000 cells | 14,585 after synthesis, macros included | `mor_top_signoff_4` |
+| Power on the workload | | 78.7 mW, with 3 mW counted for each SRAM in the IR analysis | `mor_top_signoff_4` |
 
 What is closed:
 
-- the specification (`doc/interface.rst`), the plan (`doc/plan.rst`) and the
-  review table (`doc/design_review.rst`);
-- the RTL of both levels and the reference model;
-- the testbench: all eight runs pass at both levels, with line and branch
-  coverage above 90%; at the partition the mutant bars are met;
+- the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
+  review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`);
+- the RTL of both levels (frozen), the reference model and the testbench,
+  which passes its nine runs at both levels with line and branch coverage
+  above 90% and the mutant bars met;
 - constraints of both levels in both modes (`func`, `shift`);
-- the partition through scan stitching and placement, proved equal to its
-  RTL, with early sign-off passing at both levels.
+- both levels from synthesis to GDS, with their whole sign-off passing, and
+  the project's own checks (scan shift through every chain with the
+  test-mode exit, the four-state run, flat timing across both levels, and the
+  targets that the sign-off command does not measure).
 
-What is open (each miss is also a row of `signoff/pending`):
+What is open (rows of `signoff/pending` where the sign-off sees them):
 
-- 23 of 30 mutants over all modules are caught at the top, where 26 are
-  needed;
-- the top's placement, the clock trees, routing, GDS and the whole sign-off
-  of both levels;
+- the ECO of the duplicate rule, which has not been started;
 - the locked planned cell count (28,000 for each level) is twice the
-  specification's 14,000; the row `planned_cells` says so.
+  specification's 14,000 (`planned_cells`);
+- metal density fill and the density rules were not run;
+- the testbench's own list of what it leaves unchecked is in `tb/README.rst`.
 
 ## Layout of the repository
 
@@ -61,12 +75,12 @@ What is open (each miss is also a row of `signoff/pending`):
 | `model/` | the reference model and the generator of the bench's vectors |
 | `tests/cases/` | vectors and bad inputs written by the project |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, spares and placement scripts |
-| `tools/` | the make include and scripts that run the team's tools, with their versions (`tools/README.rst`) |
-| `scripts/` | the project's own checks and the CI steps |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
+| `tools/` | the make rules and scripts that run the team's tools, with their versions (`tools/README.rst`) |
+| `scripts/` | the project's own checks, CI and sign-off steps |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, plan, review table |
-| `runs/` | the runs table, run records and layout pictures |
+| `doc/` | specification, plan, review table, integration notes |
+| `runs/` | the runs table, run records, sign-off excerpts and layout pictures |
 
 ## Building and testing
 
@@ -75,6 +89,12 @@ It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
 both levels, takes the partition through placement with its floorplan,
 constraint and equivalence checks, and runs early sign-off at both levels.
+It takes about ten minutes.
+
+`make signoff` rebuilds both levels from the sources to GDS, runs the whole
+sign-off on each and then the project's own checks (about 45 minutes).
+`make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC of both
+levels in `build/handoff/`.
 
 The project needs the sign-off command `signoff`, the team's tools named in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA,
