@@ -100,3 +100,33 @@ macro's typical-only model and are estimates. Each run's record is the
      - as above
      - 0
      - as above
+   * - ``mor_top_route`` (eleven chains)
+     - 25f49ab
+     - ``mor_top``
+     - GDS, eleven clk chains of 1,210 flops and the cfg_clk chain
+     - +1.230
+     - 0
+     - +0.095 (ff)
+     - as above
+     - 0 router, 0 deck
+     - cells 260,908 um2 (25,362 cells), 62.9% with taps and macros
+   * - ``mor_top_signoff_3``
+     - 25f49ab
+     - ``mor_top``
+     - whole sign-off, FAIL on ``levels`` (partition report older than the top's RTL)
+     - +1.230
+     - 0
+     - +0.095 (ff)
+     - as above
+     - 0
+     - as above
+   * - ``mor_top_signoff_4``
+     - 25f49ab
+     - ``mor_top``
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +1.230
+     - 0
+     - +0.095 (ff)
+     - as above
+     - 0
+     - as above
