@@ -52,6 +52,18 @@ The project's own checks then ran on the final netlists and layouts
    * - the four ``-bad`` targets
      - each failed on its bad case as it must
 
+``make signoff`` then ran the whole sequence once more (44 minutes). Both
+levels were up to date, so nothing was rebuilt, and every step passed:
+
+::
+
+   pass  sector-signoff (440 s)
+         SIGNOFF PASS mor_sector: 28 passed
+   pass  top-signoff (1900 s)
+         SIGNOFF PASS mor_top: 31 passed
+   pass  scan-shift, four-state, flat-timing, targets
+   signoff: 8 passed, 0 failed
+
 Before this the top's chains could not be checked flop by flop. The trace
 stopped at ``bufbuf`` and ``bufinv`` cells that repair had put on a chain,
 and it named the partitions' flops under the top's module, so that every
