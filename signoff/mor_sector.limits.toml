@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.375]
+
+# outline at RTL freeze: 707.48 x 361.76 um, from 48% starting utilization at 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 255938

@@ -73,3 +73,8 @@ max = 2.0
 figure = "bench_latency_cycles"
 min = 16
 max = 16
+
+# outline at RTL freeze: 2,200 x 2,150 um
+[[goal]]
+figure = "die_area_um2"
+max = 4730000

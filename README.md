@@ -61,8 +61,6 @@ What is closed:
 What is open (rows of `signoff/pending` where the sign-off sees them):
 
 - the ECO of the duplicate rule, which has not been started;
-- the locked planned cell count (28,000 for each level) is twice the
-  specification's 14,000 (`planned_cells`);
 - metal density fill and the density rules were not run, and the top's DRC
   takes the partitions and SRAMs as black boxes;
 - hold margins at ff are thin (+0.084 ns partition, +0.095 ns top), and the
