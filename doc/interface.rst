@@ -208,6 +208,14 @@ For the non-empty slots a and b of one sector:
    has fewer than MIN_STATIONS stations, or none.
 8. The table index is ``{station_pattern[3:0], charge, pt[6:2]}``.
 
+After the ECO, rule 4 reads as follows, and every other rule stays.
+
+4. a outranks b when ``quality(a) > quality(b)``, or the qualities are equal
+   and ``layers(a) > layers(b)``, or both are equal and ``phi(a) < phi(b)``,
+   or all three are equal and a has the lower slot number. ``layers(a)`` is
+   the number of layers L (0 to 7) with at least one hit in
+   ``hits(a)[5L+4:5L]``, from 0 to 8, counted on the received bitmap.
+
 Empty slots never survive, never remove another slot and never take hits
 from one.
 

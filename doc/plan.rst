@@ -327,10 +327,107 @@ write the tables.
 ECO provisions
 --------------
 
-The change planned after closure is to rule 4 only: for equal quality, more
-hit layers wins, then the lower phi, then the lower slot. Rank lives in one
-module, ``mor_rank``, which both the survivor chain and reassignment use.
 About 1% of the partition's cells are spare gates, multiplexers and
-flip-flops, spread after global placement with tied inputs. The ECO is a
-script on the routed partition that keeps its outline, pins and latency, so
-the top takes the new views unchanged in shape.
+flip-flops, in 12 clusters spread over the core after global placement, with
+tied inputs. Each cluster holds one ``nand2``, ``nor2``, ``and2``, ``or2``,
+``inv``, ``xor2``, ``a21oi``, ``mux2`` and a scan flip-flop on the core
+clock.
+
+ECO: rank by hit layers
+-----------------------
+
+After closure the duplicate rule changes inside the partition. Rank becomes
+quality, then hit layers, then the lower phi, then the lower slot (rule 4 of
+the interface specification, after the ECO). A layer counts when any of its
+five tubes is hit in the candidate's received bitmap, so the count runs from
+0 to 8. The transverse momentum no longer ranks candidates inside a sector.
+The top's sort still orders results by the table's pT.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+Rank is formed in one place, ``mor_rank``, inside the pair array of cycle 2,
+and the survivor chain (cycles 4 and 5) and reassignment (cycle 6) only read
+the 28 registered rank bits. The ECO changes ``mor_rank`` and the pair array
+that feeds it, and adds one small module for the layer count of a candidate.
+The eight layer counts are formed in cycle 2 from the same words as the pair
+terms (slots 0 to 3 from the cycle 1 registers, slots 4 to 7 from the link
+registers), and each feeds the seven comparators of its slot. The counts are
+not registered. The rank bits stay in the 28 registers ``c2_outranks`` that
+hold them now, so no register is added or removed, the clock tree keeps its
+sinks, and latency (16 cycles) and throughput (one crossing every two
+cycles) are unchanged.
+
+A comparator becomes ``a_outranks_b = {quality(a), layers(a), ~phi(a)} >=
+{quality(b), layers(b), ~phi(b)}`` for a pair with a on the lower slot. The
+``>=`` gives a full tie to the lower slot, as before. The comparison grows
+from 10 to 15 bits.
+
+Rank path at ss
+~~~~~~~~~~~~~~~
+
+The usable cycle is about 11.3 ns (see the budgets above). The new path runs
+from a word register through the layer OR, the count and the compare into
+``c2_outranks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ss estimate
+   * - clock to output of the word register, fan-out to the tube ORs
+     - 0.8 ns
+   * - OR of five tubes (two levels)
+     - 0.7 ns
+   * - 8-input count, three adder levels at 1.2 ns
+     - 3.6 ns
+   * - fan-out of the count to seven comparators
+     - 0.6 ns
+   * - 15-bit compare (four levels)
+     - 2.4 ns
+   * - wire between the slot's words and the comparators
+     - 0.5 ns
+   * - total
+     - 8.6 ns
+
+This leaves about 2.7 ns at ss, more than the 0.8 ns that the frozen
+partition's worst path has. The rank path shares no logic with the 40-bit
+shared counts of the same cycle, which keep their own margin. A trial
+synthesis of the eight counts and 28 comparators alone, between registers,
+met the clock with 1.5 ns to spare while built for area.
+
+Cells
+~~~~~
+
+The trial synthesis gave about 800 gates for the new counts and comparators,
+against about 360 for the 28 comparators of quality and pT that they
+replace. The ECO may therefore add at most 1,200 cells (the new gates, plus
+about a third for buffers, resizing and hold repair) and the change is
+bounded by that figure in its sign-off. It uses a spare gate where the new
+netlist has a gate of the spare's kind within about 40 um of where the new
+gate would go. Every other new gate is placed beside the cells that it
+connects to and legalized into free space, with every unchanged cell held
+in place. At 56% utilization the partition has room for them near the pair
+array.
+
+The ECO flow
+~~~~~~~~~~~~
+
+The ECO is a scripted stage that starts from the routed database of the
+frozen partition and leaves the frozen sources and scripts untouched. The
+RTL, model, vector and testbench changes stand as patches in ``eco/``,
+applied to a copy in the build folder. The patched RTL is synthesized with
+the same script and settings. The fan-in cones of the 28 ``c2_outranks``
+registers in that netlist replace the old ones in the routed database
+(registers keep their names, gates and nets do not), and the gates that no
+longer drive anything are removed. New cells are placed and legalized,
+timing is repaired at both corners, and the changed nets are routed
+incrementally, followed by antenna repair, fill, the GDS and the views.
+
+The sign-off of the ECO partition keeps the ports, the pin shapes, the pin
+order, the outline and the clock tree of the frozen database. The top then
+takes the new views and GDS into its frozen routed layout. Its own cells
+change only where timing at the new views needs it, by a scripted ECO on
+the top's routed database, and its sign-off keeps ports, pins, pin order,
+outline, logic, placement and clock tree. Both ECO databases are signed off
+with the same locked limits as the frozen ones.
