@@ -159,3 +159,85 @@ Second review
      - directed cases ``link3_valid_no_survivor`` and
        ``all_empty_valid_links``
      - passes (run ``directed``)
+
+ECO review
+----------
+
+The ECO plan of the rank rule (the plan's section on the ECO) was reviewed
+before the patch was written, with only the requirements and that plan at
+hand. Severities follow the tables above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - ECO-1
+     - Reassignment uses the same rank, so outputs change for pairs that
+       are not duplicates. Slot 0 (quality 5, four layers) and slot 1
+       (quality 5, six layers) share one hit below the threshold: slot 0's
+       pattern goes from 1111 to 1110. The plan did not say so.
+     - moderate
+     - The interface states that the one rank order serves rules 5 and 6,
+       with this case as its example. Keeping pT for reassignment would
+       need 28 more registers.
+     - ECO directed case of a shared hit between non-duplicates
+     - open
+   * - ECO-2
+     - phi had no encoding, and ``~phi`` is right only for unsigned phi
+       (0x7F against 0x80 gives opposite answers signed and unsigned).
+     - moderate
+     - phi is unsigned, 0 to 255, and compared unsigned.
+     - ECO directed cases with phi 0x7F against 0x80 and 0x00 against
+       0xFF, on either slot
+     - open
+   * - ECO-3
+     - Taking the whole fan-in of the rank registers would also take their
+       scan inputs and clocks from the new netlist, breaking the chains and
+       the tree.
+     - moderate
+     - Only the cones of the D pins are taken; scan input, scan enable and
+       clock stay as routed.
+     - scan shift simulation of the ECO netlists against the frozen chain
+       order; ``frozen`` with clock tree kept; equivalence with the patched
+       netlist
+     - open
+   * - ECO-4
+     - The top's frozen list must admit the buffers or resized cells that
+       the top's ECO may add.
+     - moderate
+     - The top keeps logic, which admits sizes and buffers, and placement,
+       which counts only start cells moved or removed; its ECO holds every
+       start cell in place.
+     - ``frozen`` of the top's ECO sign-off
+     - open
+   * - ECO-5
+     - Flat timing, the IR share of each level, the before-and-after
+       reports and the top's bench on the patched sources were not in the
+       ECO flow.
+     - moderate
+     - Listed in the ECO flow and run by ``make signoff``.
+     - ``make signoff``: own checks on the ECO databases, ``make handoff``
+     - open
+   * - ECO-6
+     - The rank budget said 16 bits and 7 ns in one place and 15 bits and
+       8.6 ns in another, and left out the capture setup and the hit nets'
+       load: 10.9 ns usable against 8.7 to 9.2 ns.
+     - minor
+     - Budget corrected; both cycle 2 path groups are timed again.
+     - ss timing of ``c2_outranks`` and of the shared counts on the ECO
+       database
+     - open
+   * - ECO-7
+     - The cell bound came from an area-built trial and did not say what
+       counts; fill cells leave no free space.
+     - minor
+     - The bound counts functional instances, is checked against the
+       synthesis with the frozen settings, and fill is removed first.
+     - the ECO run's record of cells by class
+     - open

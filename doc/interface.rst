@@ -123,7 +123,7 @@ Candidate word
      - coarse pT bin from the link
    * - 54:47
      - phi
-     -
+     - unsigned, 0 to 255
    * - 59:55
      - eta
      -
@@ -215,6 +215,16 @@ After the ECO, rule 4 reads as follows, and every other rule stays.
    or all three are equal and a has the lower slot number. ``layers(a)`` is
    the number of layers L (0 to 7) with at least one hit in
    ``hits(a)[5L+4:5L]``, from 0 to 8, counted on the received bitmap.
+   phi is compared as an unsigned number.
+
+The one rank order serves rules 5 and 6, so the ECO also changes which of
+two surviving candidates keeps a shared hit when they are not duplicates.
+For example, with DUP_FRACTION 8, slot 0 has quality 5, pT 100 and hits at
+bits 0, 10, 20 and 30 (four layers), and slot 1 has quality 5, pT 20 and
+hits at bits 0, 5, 14, 15, 25 and 35 (six layers). They share one hit and
+are not duplicates, so both survive. Before the ECO slot 0 keeps bit 0 and
+both patterns are 1111. After it slot 1 keeps bit 0 and slot 0 has pattern
+1110.
 
 Empty slots never survive, never remove another slot and never take hits
 from one.

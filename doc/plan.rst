@@ -185,8 +185,8 @@ for the clock's own derated spread: 12.475 - 0.375 = 12.10 ns, and
    * - register port
      - 25 ns in and out against ``cfg_clk``
    * - ECO margin
-     - the new rank path (layer count, then a 16-bit compare, about 7 ns)
-       must fit cycle 2 beside the shared counts
+     - the new rank path (layer count, then a 15-bit compare, about 9 ns)
+       must fit cycle 2 beside the shared counts, derived in the ECO section
 
 SRAM pins
 ~~~~~~~~~
@@ -366,21 +366,23 @@ from 10 to 15 bits.
 Rank path at ss
 ~~~~~~~~~~~~~~~
 
-The usable cycle is about 11.3 ns (see the budgets above). The new path runs
-from a word register through the layer OR, the count and the compare into
-``c2_outranks``:
+The usable cycle is about 11.3 ns (see the budgets above), and the scan
+flip-flop's setup takes about 0.4 ns of it, so 10.9 ns are left. The new
+path runs from a word register through the layer OR, the count and the
+compare into ``c2_outranks``:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - ss estimate
-   * - clock to output of the word register, fan-out to the tube ORs
-     - 0.8 ns
+   * - clock to output of the word register, with the load of the hit nets
+       (seven intersections, the count, the station cut and the new OR)
+     - 1.1 ns
    * - OR of five tubes (two levels)
-     - 0.7 ns
-   * - 8-input count, three adder levels at 1.2 ns
-     - 3.6 ns
+     - 0.7 to 1.0 ns
+   * - 8-input count (two full-adder levels, then two half adders)
+     - 3.4 to 3.6 ns
    * - fan-out of the count to seven comparators
      - 0.6 ns
    * - 15-bit compare (four levels)
@@ -388,27 +390,33 @@ from a word register through the layer OR, the count and the compare into
    * - wire between the slot's words and the comparators
      - 0.5 ns
    * - total
-     - 8.6 ns
+     - 8.7 to 9.2 ns
 
-This leaves about 2.7 ns at ss, more than the 0.8 ns that the frozen
-partition's worst path has. The rank path shares no logic with the 40-bit
-shared counts of the same cycle, which keep their own margin. A trial
-synthesis of the eight counts and 28 comparators alone, between registers,
-met the clock with 1.5 ns to spare while built for area.
+This leaves 1.7 to 2.2 ns at ss, more than the 0.8 ns that the frozen
+partition's worst path has. A trial synthesis of the eight counts and 28
+comparators alone, between registers, met the clock with 1.5 ns to spare
+before any wire, built for area. The quality and phi terms of the compare
+settle early, so the layer bits are the last to arrive. The new ORs load
+the 320 hit nets that also start the 40-bit shared counts of cycle 2, so
+both path groups are timed again on the ECO database.
 
 Cells
 ~~~~~
 
 The trial synthesis gave about 800 gates for the new counts and comparators,
 against about 360 for the 28 comparators of quality and pT that they
-replace. The ECO may therefore add at most 1,200 cells (the new gates, plus
-about a third for buffers, resizing and hold repair) and the change is
-bounded by that figure in its sign-off. It uses a spare gate where the new
-netlist has a gate of the spare's kind within about 40 um of where the new
-gate would go. Every other new gate is placed beside the cells that it
-connects to and legalized into free space, with every unchanged cell held
-in place. At 56% utilization the partition has room for them near the pair
-array.
+replace. The bound on the change is taken from the cones of the patched
+partition synthesized with the frozen settings, plus a third for repair
+buffers and resizing, and counts functional instances added. Fill, tap
+and antenna diode cells do not count. The first figure, 1,200 cells, is
+checked against that synthesis in the ECO run's record.
+
+The ECO uses a spare gate where the new netlist has a gate of the spare's
+kind within about 40 um of where the new gate would go. Every other new
+gate is placed beside the cells that it connects to and legalized into
+free space, with every unchanged cell held in place. Fill cells are
+removed first and inserted again after routing. At 56% utilization the
+partition has room for the new gates near the pair array.
 
 The ECO flow
 ~~~~~~~~~~~~
@@ -417,17 +425,28 @@ The ECO is a scripted stage that starts from the routed database of the
 frozen partition and leaves the frozen sources and scripts untouched. The
 RTL, model, vector and testbench changes stand as patches in ``eco/``,
 applied to a copy in the build folder. The patched RTL is synthesized with
-the same script and settings. The fan-in cones of the 28 ``c2_outranks``
-registers in that netlist replace the old ones in the routed database
-(registers keep their names, gates and nets do not), and the gates that no
-longer drive anything are removed. New cells are placed and legalized,
-timing is repaired at both corners, and the changed nets are routed
-incrementally, followed by antenna repair, fill, the GDS and the views.
+the same script and settings. Only the combinational cones that feed the D
+pins of the 28 ``c2_outranks`` registers are taken from that netlist. They
+stop at register outputs and partition inputs, and the registers keep
+their scan, scan enable and clock connections as routed, so the chains and
+the clock tree are not touched. The old gates that no longer drive
+anything are removed. New cells are placed and legalized, timing is
+repaired at both corners, and the changed nets are routed incrementally,
+followed by antenna repair, fill, the GDS and the views.
 
 The sign-off of the ECO partition keeps the ports, the pin shapes, the pin
-order, the outline and the clock tree of the frozen database. The top then
-takes the new views and GDS into its frozen routed layout. Its own cells
-change only where timing at the new views needs it, by a scripted ECO on
-the top's routed database, and its sign-off keeps ports, pins, pin order,
-outline, logic, placement and clock tree. Both ECO databases are signed off
-with the same locked limits as the frozen ones.
+order, the outline and the clock tree of the frozen database. The scan
+shift simulation of the ECO netlists compares every chain flop by flop
+with the frozen chain order. The top then takes the new views and GDS into
+its frozen routed layout. Its own cells change only where timing at the
+new views needs it, by a scripted ECO on the top's routed database that
+may resize cells or add buffers and holds every other cell in place. Its
+sign-off keeps ports, pins, pin order, outline, logic (which admits sizes
+and buffers), placement (no start cell moved or removed) and clock tree.
+Both ECO databases are signed off with the same locked limits as the
+frozen ones. The testbench, model and vectors of the ECO are the patched
+copies, and the project's own checks run on the ECO databases too: scan
+shift through every chain, the four-state run, flat timing across both
+levels at ss and ff in both modes, and the targets that the sign-off
+command does not measure. The hand-off carries the timing and IR reports
+of both levels before and after the ECO.
