@@ -44,10 +44,33 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	mkdir -p $(@D)
 	python3 flow/common/sram_liberty.py $< $@
 
+# ECO of the rank rule. The patches in eco/ are applied to a copy of the
+# frozen sources, so that rtl/, model/ and tb/ stay as they are and the frozen
+# databases still rebuild from them. The patched model writes its own vectors.
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_STAMP := $(ECO_SOURCES)/patched
+ECO_SECTOR_RTL := $(addprefix $(ECO_SOURCES)/,$(SECTOR_RTL)) $(ECO_SOURCES)/rtl/mor_sector_layers.sv
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL)) $(ECO_SOURCES)/rtl/mor_sector_layers.sv
+
+$(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard model/*.py) tb/tb_mor_top.sv
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)/tests
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+	python3 $(ECO_SOURCES)/model/gen_cases.py --out $(ECO_SOURCES)/tests/cases
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_STAMP)
+
 include tools/tools.mk
 include flow/mor_top/rules.mk
 include tools/top.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
