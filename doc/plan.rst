@@ -243,8 +243,9 @@ Top
 The top's die is 2,200 by 2,150 um, and its core runs from (5.52, 5.44) to
 (2194.20, 2143.36) um, two sites and two rows in from the die edge. The
 height follows from the SRAM column: four rows of 446.46 um at pitches of
-517.5, 545.1 and 517.5 um, with 65 um north and 59 um south of the column
-for the register port and the clock, reset and scan entry, make 2,150 um.
+517.5, 558.9 and 517.5 um, with 57 um north and 51 um south of the column
+(die edge included) for the register port and the clock, reset and scan
+entry, make 2,150 um.
 The width is the 25 um link strip, the 707.48 um partitions, the 100 um gap,
 two SRAMs with their 70 um channel (980.6 um), the 40 um corridor and the
 sort region of about 335 um, which is 34% full at placement, so the die could
@@ -257,10 +258,13 @@ shrink by about 60 um if the partition stays at its present outline.
 - East of them the eight SRAMs (455.3 by 446.46 um each) stand in four rows
   of two, unrotated (R0 or MX), one row per sector beside its partition,
   copy A west and copy B east. A 100 um gap separates the partitions from
-  copy A and a 70 um channel the two columns. The rows stand 517.5, 545.1
-  and 517.5 um apart (channels of 71.04, 98.64 and 71.04 um), with each top
+  copy A and a 70 um channel the two columns. The rows stand 517.5, 558.9
+  and 517.5 um apart (channels of 71.04, 112.44 and 71.04 um), with each top
   edge 0.8 um above a multiple of 6.9 um, where the router reaches the pins.
-  The middle channel is the widest because partitions 1 and 2 both face it.
+  The middle channel is the widest because the lookups of sectors 1 and 2
+  both have their data pins in it, so it carries twice the lanes of the
+  others. At 98.64 um it left 34 to 61 tracks of overflow in global
+  routing (run ``mor_top_route_2``).
   These channels hold the address multiplexers and the capture registers
   beside the pins they serve. The first estimate of 45 and 55 um channels
   overflowed global routing by 24,305 tracks (run ``mor_top_place``).

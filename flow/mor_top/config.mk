@@ -37,9 +37,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
 # The core's height holds the SRAM column: four rows of 446.46 um, channels
-# of 71.04, 98.64 and 71.04 um between them, 58.76 um above and 52.60 um
-# below (2137.92 um). The middle channel is the widest because partitions 1
-# and 2 face it. From west to east the core holds the 25 um link strip, a
+# of 71.04, 112.44 and 71.04 um between them, 51.86 um above and 45.70 um
+# below (2137.92 um). The middle channel is the widest because the lookups
+# of sectors 1 and 2 both have their data pins in it. From west to east the core holds the 25 um link strip, a
 # partition, the 100 um gap to copy A, both copies with their 70 um channel
 # and the east strip for the sort. The margin around the core is 12 sites
 # and 2 rows. Channels and gaps were widened from the first estimate where
@@ -50,7 +50,7 @@ export MOR_WEST_STRIP = 25
 export MOR_SECTOR_CHANNEL = 30
 export MOR_SRAM_GAP_WEST = 100
 export MOR_SRAM_COLUMN_CHANNEL = 70
-export MOR_SRAM_ROW_PITCHES = 517.5 545.1 517.5
+export MOR_SRAM_ROW_PITCHES = 517.5 558.9 517.5
 export MOR_SRAM_GRID = 6.9
 export MOR_SRAM_TOP_OFFSET = 0.8
 export MOR_MACRO_HALO = 2.5
@@ -95,7 +95,10 @@ export PDN_TCL = $(MOR_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(MOR_TOP_FLOW)/supply_pins.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# With the met4 straps 54.28 um apart, a density of 0.55 still left one
+# gcell edge of the sort one track over the global router's reserve; at
+# 0.50 none was left.
+export PLACE_DENSITY = 0.50
 export DONT_BUFFER_PORTS = 0
 export PRE_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/blockages.tcl
 export POST_GLOBAL_PLACE_TCL = $(MOR_TOP_FLOW)/global_place.tcl

@@ -13,6 +13,9 @@ export MOR_FLOW_SDC = $(MOR_ROOT)/constraints/mor_top.flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
+# The router's rip-up and reroute still lowered the overflow at its 30th
+# iteration (25, 22, 16, 13 tracks), so it gets more iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(MOR_TOP_FLOW)/global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MOR_TOP_FLOW)/antennas.tcl

@@ -172,8 +172,41 @@ proc stitch_top_chains {partition_chain_file segments report} {
   }
   if {$given != [llength $core_flops]} { error "scan_chains: bands hold $given flops of [llength $core_flops]" }
 
+  # Short bands, those of chains that run through two partition chains,
+  # take a compact block of the east strip's flops at the height of their
+  # partition's pin. As slices of all flops north to south they were about
+  # 25 um high and ran the whole width, so three chains ran lengthwise through
+  # the middle SRAM channel, where the lookup paths of sectors 1 and 2 meet.
+  set east_edge 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [[$inst getMaster] getName] ne "mor_sector"} {
+      set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+    }
+  }
+  set mean_share [expr {double([llength $core_flops]) / $clk_chains}]
+  set bands [dict create]
+  set free [dict create]
+  foreach inst $core_flops { dict set free $inst 1 }
+  for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set share [lindex $shares $chain]
+    if {$share >= $mean_share / 2} continue
+    lassign [lindex [lindex $plans $chain] end] sector inner
+    set pin_y [lindex [[$sector findITerm "scan_out\[$inner\]"] getAvgXY] 2]
+    set nearby {}
+    foreach inst [dict keys $free] {
+      lassign [$inst getLocation] x y
+      if {$x < $east_edge} continue
+      lappend nearby [list $inst [expr {($x - $east_edge) + abs($y - $pin_y)}]]
+    }
+    if {[llength $nearby] < $share} { error "scan_chains: the east strip has [llength $nearby] free flops for chain $chain" }
+    set band [lmap item [lrange [lsort -integer -index 1 $nearby] 0 [expr {$share - 1}]] {lindex $item 0}]
+    foreach inst $band { dict unset free $inst }
+    dict set bands $chain $band
+  }
+
+  # The long bands split the other flops north to south.
   set by_height {}
-  foreach inst $core_flops { lappend by_height [list $inst [lindex [$inst getLocation] 1]] }
+  foreach inst [dict keys $free] { lappend by_height [list $inst [lindex [$inst getLocation] 1]] }
   set by_height [lmap item [lsort -integer -decreasing -index 1 $by_height] {lindex $item 0}]
 
   set out [open $report w]
@@ -181,8 +214,12 @@ proc stitch_top_chains {partition_chain_file segments report} {
   for {set chain 0} {$chain <= $clk_chains} {incr chain} {
     if {$chain < $clk_chains} {
       set share [lindex $shares $chain]
-      set band [lrange $by_height $first [expr {$first + $share - 1}]]
-      incr first $share
+      if {[dict exists $bands $chain]} {
+        set band [dict get $bands $chain]
+      } else {
+        set band [lrange $by_height $first [expr {$first + $share - 1}]]
+        incr first $share
+      }
       set plan [lindex $plans $chain]
       lassign [lindex $plan end] sector inner
       set start [list [[$sector getBBox] xMax] [lindex [[$sector findITerm "scan_out\[$inner\]"] getAvgXY] 2]]
