@@ -53,6 +53,24 @@ chip: 1.0% inside each partition and 2.0% in the top's own grid, so the
 chip's grid must deliver the supply at those strap ends within its own share
 on top of the 3%.
 
+Left to the chip
+----------------
+
+The block is delivered without metal fill. Its GDS holds filler and decap
+cells in every free site, but no fill shapes on met1 to met5, and the
+density rules of the sky130 DRC deck were not run on it. Density is a rule
+over windows of the whole die, which the chip's own fill decides once every
+block and the pad ring are in place, so fill and the density check are left
+to the chip. The block has room for fill in the channels between the SRAMs
+and over its own logic. The SRAMs and the partitions are black boxes in the
+top's DRC.
+
+The supply must be connected at the ends of the block's met5 straps on the
+west and east edges (VDD and VSS alternate, 54.4 um apart). No other supply
+pin is offered. Both resets and ``test_mode`` are the chip's to sequence as
+given below, and every SRAM timing figure is an estimate from the
+macro's typical-only model.
+
 Clocks and resets
 -----------------
 
