@@ -107,7 +107,7 @@ macro's typical-only model and are estimates. Each run's record is the
      - +1.230
      - 0
      - +0.095 (ff)
-     - as above
+     - 34 tracks on 34 edges over the 20% reserve after the tree
      - 0 router, 0 deck
      - cells 260,908 um2 (25,362 cells), 62.9% with taps and macros
    * - ``mor_top_signoff_3``
@@ -130,3 +130,23 @@ macro's typical-only model and are estimates. Each run's record is the
      - as above
      - 0
      - as above
+   * - ``mor_top_route_2``
+     - 2ebe534
+     - ``mor_top``
+     - global route runs of six changes, then GDS
+     - +1.050 (flow's extraction)
+     - 0
+     - +0.078 (ff, flow's extraction)
+     - none after the tree (61, 2, 13, 2, 2 tracks in the runs before)
+     - 0 router
+     - 62.9% with taps and macros; middle SRAM channel 112.44 um
+   * - ``mor_sector_signoff_4``
+     - 8e39b1f
+     - ``mor_sector``
+     - whole sign-off on the same layout, SIGNOFF PASS, figures recorded
+     - +0.947
+     - 0
+     - +0.084 (ff)
+     - none
+     - 0
+     - die 707.48 x 361.76 um
