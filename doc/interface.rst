@@ -408,9 +408,12 @@ Requests that meet
      - the crossing completes; the next beat 0 is not accepted
    * - PAUSE cleared
      - the next beat 0 is accepted
-   * - STATUS write with bit 1 or 2 set in the same cycle as the event that
-     sets that bit
+   * - STATUS write with bit 2 set in the same core cycle as a framing
+     error (REJECTED is set only by an access, so its clear cannot meet its
+     event)
      - the bit stays set
+   * - STATUS read in the same core cycle as an event that sets a bit
+     - the read returns the bits as they were at the start of that cycle
    * - access in flight when ``rst_n`` falls
      - no acknowledge while the core is in reset; the port then takes the
        request again (``cfg_req`` is still held), performs it once more and
@@ -435,7 +438,11 @@ Sector partition
 top. Every input is registered at its west edge and every output leaves
 from a register at its east edge. It has no asynchronous reset: ``rst_n``
 comes from the top's reset synchronizer, already aligned to ``clk``, and is
-used as a synchronous reset.
+used as a synchronous reset. It is registered at the west edge with the
+other inputs, so a beat on ``in_*`` in a cycle in which ``rst_n`` is low is
+ignored. The outputs still change normally at the first rising edge of
+``clk`` at which ``rst_n`` is low, and from the second such edge they are
+zero and every crossing still in the partition is dropped.
 
 .. list-table::
    :header-rows: 1

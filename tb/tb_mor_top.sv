@@ -9,6 +9,7 @@ module tb_mor_top;
   localparam int MaxSetup = 2048;
   localparam int AckTimeout = 400;
   localparam int MaxErrors = 20;
+  localparam int ClearSteps = 10;
 
   localparam logic [31:0] IdValue = 32'h4D4F_5201;
   localparam logic [31:0] ThreshDefault = 32'h0000_0208;
@@ -101,6 +102,43 @@ module tb_mor_top;
     .cfg_rdata(cfg_rdata)
   );
 
+  // Four partitions of the bench's own, one on each link, checked at their
+  // ports. The sign-off lets no bench reach inside dut, so these stand in for
+  // the four placed there. Their reset follows rst_n at the falling edge of
+  // clk, and the partition reset sweep can also hold it low on its own.
+  logic sector_rst_n = 1'b0;
+  logic sector_enable = 1'b0;
+  wire sector_first [4];
+  wire [3:0] sector_valid [4];
+  wire [39:0] sector_index [4];
+  wire [67:0] sector_info [4];
+  wire [11:0] sector_crossing [4];
+  wire sector_link_valid [4];
+  wire [3:0] sector_scan_out [4];
+
+  for (genvar link = 0; link < 4; link++) begin : g_sector
+    mor_sector u_sector (
+      .clk(clk),
+      .rst_n(sector_rst_n),
+      .in_first(sl_first),
+      .in_valid(link_valid[link]),
+      .in_crossing(link_crossing[link]),
+      .in_data(link_data[link]),
+      .in_enable(sector_enable),
+      .thr_fraction(5'd8),
+      .thr_min_stations(3'd2),
+      .scan_en(1'b0),
+      .scan_in(4'd0),
+      .out_first(sector_first[link]),
+      .out_valid(sector_valid[link]),
+      .out_index(sector_index[link]),
+      .out_info(sector_info[link]),
+      .out_crossing(sector_crossing[link]),
+      .out_link_valid(sector_link_valid[link]),
+      .scan_out(sector_scan_out[link])
+    );
+  end
+
   // run selection and bookkeeping
   string test_name = "";
   string part_name = "";
@@ -110,6 +148,10 @@ module tb_mor_top;
   int beats_checked = 0;
   int results_checked = 0;
   int accesses = 0;
+  int sector_beats_checked = 0;
+  int sector_crossings_checked = 0;
+  int sector_flight_shown = 0;
+  int sector_flight_cleared = 0;
 
   // vectors
   logic [StimBits-1:0] stim_mem [MaxCycles];
@@ -125,6 +167,7 @@ module tb_mor_top;
   real clk_high_ns = 6.238;
   real cfg_half_ns = 25.0;
   real cfg_period_ns = 50.0;
+  real cfg_shift_ns = 0.0;
 
   initial begin
     real period;
@@ -146,7 +189,8 @@ module tb_mor_top;
           cfg_clk = 1'b1;
           #(cfg_half_ns);
           cfg_clk = 1'b0;
-          #(cfg_half_ns);
+          #(cfg_half_ns + cfg_shift_ns);
+          cfg_shift_ns = 0.0;
         end
       end
     join_none
@@ -162,6 +206,7 @@ module tb_mor_top;
   int cycle = 0;
   int posedges = 0;
   int fall_posedges = 0;
+  realtime clk_rise_time = 0;
   int cfg_posedges = 0;
   int core_active_from = 1 << 30;
   realtime rst_rise_time = 0;
@@ -182,14 +227,16 @@ module tb_mor_top;
   endfunction
 
   task automatic finish_run();
-    if (errors == 0 && beats_checked > 0 && accesses > 0) begin
+    if (errors == 0 && beats_checked > 0 && accesses > 0 && sector_crossings_checked > 0) begin
       $display("checked %0d result beats, %0d results, %0d register accesses",
                beats_checked, results_checked, accesses);
+      $display("checked %0d partition output beats, %0d of them a beat 0; of the beats due when a reset came, %0d left and %0d were zero",
+               sector_beats_checked, sector_crossings_checked, sector_flight_shown, sector_flight_cleared);
       $display("BENCH PASS");
       $finish;
     end else begin
-      $display("BENCH FAIL %0d errors, %0d beats and %0d accesses checked",
-               errors, beats_checked, accesses);
+      $display("BENCH FAIL %0d errors, %0d beats, %0d accesses and %0d partition beats 0 checked",
+               errors, beats_checked, accesses, sector_crossings_checked);
       $fatal(1, "BENCH FAIL");
     end
   endtask
@@ -211,6 +258,7 @@ module tb_mor_top;
 
   always @(posedge clk) begin
     posedges++;
+    clk_rise_time = $realtime;
     rst_at_edge = rst_n;
     if (!rst_n) judge_results = 1'b1;
   end
@@ -266,6 +314,28 @@ module tb_mor_top;
   int stream_first_cycle = -1;
   int stream_first_index = -1;
 
+  // partition copies
+  localparam int SectorRing = 16;
+  localparam int NotYet = 1 << 30;
+  int sector_kind [SectorRing];
+  logic [13:0] sector_expected [4][SectorRing];
+  int sector_frame = Unframed;
+  bit sector_pending = 1'b0;
+  int sector_pending_cycle = 0;
+  bit sector_pending_enable = 1'b0;
+  logic sector_pending_valid [4];
+  logic [11:0] sector_pending_crossing [4];
+  bit sector_in_reset = 1'b0;
+  int sector_judge_from = NotYet;
+  int sector_random_state = 1;
+  bit sector_enable_hold = 1'b0;
+  int sector_reset_from = -1;
+  int sector_reset_until = -1;
+  int sector_sweep_beat0 = -1;
+  bit sector_sweep_taken = 1'b0;
+  int last_strobe_cycle = -1;
+  int frame_inject_cycle = -1;
+
   // workload figures
   bit measure = 1'b0;
   int first_result_cycle = -1;
@@ -301,7 +371,9 @@ module tb_mor_top;
   always @(negedge clk) begin
     cycle++;
     check_results();
+    check_sector();
     drive_link();
+    drive_sector();
   end
 
   function automatic logic [141:0] observed_beat();
@@ -474,6 +546,10 @@ module tb_mor_top;
     bit strobe;
 
     index = -1;
+    if (cycle == frame_inject_cycle) begin
+      if (filler_phase) inject_early = 1'b1;
+      else inject_missing = 1'b1;
+    end
     if (!stream_active && stream_request && link_mode == LinkFiller && !filler_phase) begin
       stream_request = 1'b0;
       stream_active = 1'b1;
@@ -524,7 +600,132 @@ module tb_mor_top;
       end
     end
     sl_first = strobe;
+    if (strobe) last_strobe_cycle = cycle;
     track_frame(strobe, index);
+  endfunction
+
+  // partition copies: reset, enable and the expected outputs
+
+  function automatic void drive_sector();
+    bit held;
+    held = cycle >= sector_reset_from && cycle < sector_reset_until;
+    sector_rst_n = rst_n && !held;
+    if (sector_enable_hold) sector_enable = 1'b1;
+    else sector_enable = ($random(sector_random_state) & 3) != 0;
+    track_sector();
+  endfunction
+
+  // The partition's framing, on what its inputs carry at the coming edge. A
+  // reset may or may not let the crossings already accepted finish, so their
+  // beats still due may show in full or be zero.
+  function automatic void track_sector();
+    if (cycle == sector_sweep_beat0) sector_sweep_taken = sector_rst_n && sl_first;
+    if (!sector_rst_n) begin
+      if (sector_pending && sector_pending_enable) expect_sector(SlotMaybe);
+      for (int ahead = 1; ahead < SectorRing; ahead++)
+        if (sector_kind[(cycle + ahead) % SectorRing] == SlotExact)
+          sector_kind[(cycle + ahead) % SectorRing] = SlotMaybe;
+      sector_frame = Unframed;
+      sector_pending = 1'b0;
+      sector_in_reset = 1'b1;
+      return;
+    end
+    if (sector_in_reset && sector_judge_from == NotYet) sector_judge_from = cycle + 1;
+    sector_in_reset = 1'b0;
+
+    case (sector_frame)
+      Unframed: begin
+        if (sl_first) open_sector();
+      end
+      ExpectBeat0: begin
+        open_sector();
+      end
+      default: begin
+        if (sl_first) begin
+          open_sector();
+        end else begin
+          if (sector_pending && sector_pending_enable) expect_sector(SlotExact);
+          sector_pending = 1'b0;
+          sector_frame = ExpectBeat0;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void open_sector();
+    sector_pending = 1'b1;
+    sector_pending_cycle = cycle;
+    sector_pending_enable = sector_enable;
+    for (int link = 0; link < 4; link++) begin
+      sector_pending_valid[link] = link_valid[link];
+      sector_pending_crossing[link] = link_crossing[link];
+    end
+    sector_frame = ExpectBeat1;
+  endfunction
+
+  // both output beats of the pending crossing, with the link's beat 1 now on the inputs
+  function automatic void expect_sector(int kind);
+    int slot;
+    logic [11:0] crossing;
+    logic valid;
+    slot = (sector_pending_cycle + 8) % SectorRing;
+    for (int link = 0; link < 4; link++) begin
+      crossing = sector_pending_valid[link] ? sector_pending_crossing[link] : link_crossing[link];
+      valid = sector_pending_valid[link] | link_valid[link];
+      sector_expected[link][slot] = {1'b1, crossing, valid};
+      sector_expected[link][(slot + 1) % SectorRing] = {1'b0, crossing, valid};
+    end
+    sector_kind[slot] = kind;
+    sector_kind[(slot + 1) % SectorRing] = kind;
+  endfunction
+
+  function automatic bit sector_quiet(int link);
+    return {sector_first[link], sector_crossing[link], sector_link_valid[link]} === 14'd0
+           && sector_valid[link] === 4'd0 && sector_index[link] === '0 && sector_info[link] === '0;
+  endfunction
+
+  // a lane without a survivor is zero
+  function automatic bit sector_lanes_clean(int link);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (sector_valid[link][lane] === 1'b1) continue;
+      if (sector_valid[link][lane] !== 1'b0) return 1'b0;
+      if (sector_index[link][10 * lane +: 10] !== '0 || sector_info[link][17 * lane +: 17] !== '0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_sector();
+    int slot;
+    int kind;
+    logic [13:0] observed;
+    logic [13:0] wanted;
+    bit shown;
+    bit quiet;
+    string due;
+
+    slot = cycle % SectorRing;
+    kind = sector_kind[slot];
+    sector_kind[slot] = SlotZero;
+    if (cycle < sector_judge_from) return;
+
+    for (int link = 0; link < 4; link++) begin
+      observed = {sector_first[link], sector_crossing[link], sector_link_valid[link]};
+      wanted = sector_expected[link][slot];
+      quiet = sector_quiet(link);
+      shown = kind != SlotZero && observed === wanted && sector_lanes_clean(link);
+      if (kind == SlotMaybe && shown) sector_flight_shown++;
+      if (kind == SlotMaybe && !shown && quiet) sector_flight_cleared++;
+      if (kind == SlotZero ? !quiet : (!shown && !(kind == SlotMaybe && quiet))) begin
+        due = $sformatf("first %b crossing %03x link valid %b", wanted[13], wanted[12:1], wanted[0]);
+        if (kind == SlotZero) due = "zero";
+        if (kind == SlotMaybe) due = {"zero or ", due};
+        fail($sformatf("partition %0d: expected %s, got first %b crossing %03x link valid %b lanes valid %b index %010x info %017x",
+                       link, due, observed[13], observed[12:1], observed[0],
+                       sector_valid[link], sector_index[link], sector_info[link]));
+      end
+      sector_beats_checked++;
+      if (shown && observed[13] === 1'b1) sector_crossings_checked++;
+    end
   endfunction
 
   // register port master
@@ -1057,6 +1258,9 @@ module tb_mor_top;
     // cfg_req held across the acknowledge starts the next access
     back_to_back();
     status_check(paused);
+
+    status_clear_sweep();
+    status_check(paused);
   endtask
 
   task automatic back_to_back();
@@ -1078,6 +1282,89 @@ module tb_mor_top;
     cfg_release();
     thresh_shadow = 32'h0000_0301;
     table_shadow[2][1] = {1'b1, 8'h77};
+  endtask
+
+  // Moves the rising edge of cfg_clk to `fraction` of a clk period after a
+  // rising edge of clk, with cfg_clk at exactly four clk periods
+  task automatic place_cfg_phase(real fraction);
+    real phase;
+    real wanted;
+    set_cfg_period(4.0 * clk_period_ns);
+    wait_cfg_cycles(2);
+    @(posedge cfg_clk);
+    phase = $realtime - clk_rise_time;
+    wanted = fraction * clk_period_ns;
+    cfg_shift_ns = wanted - phase;
+    if (cfg_shift_ns < 0.0) cfg_shift_ns += clk_period_ns;
+    wait_cfg_cycles(2);
+    @(posedge cfg_clk);
+    phase = $realtime - clk_rise_time;
+    if (phase < wanted - 0.002 || phase > wanted + 0.002)
+      fail($sformatf("bench: cfg_clk placed %0.3f ns after clk, not %0.3f ns", phase, wanted));
+  endtask
+
+  // One access to STATUS with a frame error `offset` clk cycles after the
+  // request rises. Returns the read data of a read, and the STATUS read after
+  // everything has settled for a write.
+  task automatic status_meets_error(input bit write, input int offset, output logic [31:0] rdata);
+    int event_cycle;
+    reg_write(AddrStatus, 32'h0000_0004);
+    wait_cfg_cycles(8);
+    @(negedge cfg_clk);
+    cfg_raise(write, AddrStatus, write ? 32'h0000_0004 : 32'h0);
+    event_cycle = cycle + 1 + offset;
+    frame_inject_cycle = event_cycle;
+    cfg_wait_ack(rdata);
+    cfg_release();
+    wait (cycle > event_cycle + 4);
+    if (frame_event_cycle != event_cycle) fail("bench: the frame error came at another cycle");
+    if (write) reg_read(AddrStatus, rdata);
+  endtask
+
+  // STATUS.FRAME_ERROR written 1 to clear in each clk cycle around the frame
+  // error that sets it, at four cfg_clk phases. The bench can't see the core
+  // cycle of an access, so each step first reads STATUS with the same timing:
+  // with cfg_clk locked to clk, a read and a write raised at the same phase
+  // are done in the same core cycle, and a read doesn't yet see an error of
+  // its own cycle. That read only classifies the step. Where it saw the error,
+  // the clear came later and must win. In the first step where it missed it,
+  // the two met in one cycle, and from there on the error must stay set.
+  task automatic status_clear_sweep();
+    logic [31:0] rdata;
+    bit seen [ClearSteps];
+    string relation;
+    int met;
+    int meetings;
+    meetings = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      place_cfg_phase(0.12 + 0.25 * phase);
+      met = -1;
+      for (int offset = 0; offset < ClearSteps; offset++) begin
+        status_meets_error(1'b0, offset, rdata);
+        seen[offset] = rdata[2];
+        if (rdata[31:3] !== '0 || rdata[1] !== rejected_expected)
+          fail($sformatf("STATUS read %08x in the clear sweep", rdata));
+        if (offset == 0 && !seen[0]) fail("bench: the first frame error of the clear sweep came after the access");
+        if (offset > 0 && seen[offset] && !seen[offset - 1]) fail("bench: STATUS reads of the clear sweep are not in order");
+        if (offset > 0 && !seen[offset] && seen[offset - 1]) met = offset;
+
+        status_meets_error(1'b1, offset, rdata);
+        relation = "before";
+        if (offset == met) relation = "in the cycle of";
+        if (seen[offset]) relation = "after";
+        if (rdata[2] !== !seen[offset])
+          fail($sformatf("STATUS.FRAME_ERROR %b after a clear %s the frame error (cfg_clk phase %0d, step %0d)",
+                         rdata[2], relation, phase, offset));
+        frame_error_expected = !seen[offset];
+      end
+      if (seen[ClearSteps - 1] || met < 0) fail("bench: the clear sweep never passed the frame error");
+      else meetings++;
+      $display("STATUS clear at cfg_clk phase %0d: after the frame error in steps 0 to %0d, in its cycle in step %0d",
+               phase, met - 1, met);
+    end
+    if (meetings != 4) fail("bench: a clear in the cycle of the frame error was not reached at every phase");
+    set_cfg_period(50.0);
+    wait_cfg_cycles(2);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1197,12 +1484,39 @@ module tb_mor_top;
     done_before = last_ack_time < fall;
   endtask
 
+  // The partitions' reset alone, one and four cycles long, falling in each
+  // cycle from the one before an accepted beat 0 to three after its output
+  // beat 1
+  task automatic sector_reset_sweep();
+    int beat0;
+    bit taken;
+    sector_enable_hold = 1'b1;
+    wait_cycles(12);
+    for (int length = 1; length <= 4; length += 3) begin
+      for (int offset = -1; offset <= 11; offset++) begin
+        wait_cycles(1);
+        beat0 = last_strobe_cycle + 4;
+        sector_sweep_beat0 = beat0;
+        sector_reset_from = beat0 + offset;
+        sector_reset_until = beat0 + offset + length;
+        wait (cycle > sector_reset_until + 20);
+        taken = offset > 0 || offset + length <= 0;
+        if (sector_sweep_taken !== taken)
+          fail($sformatf("bench: the partition reset sweep's beat 0 %s", taken ? "carried no strobe" : "was not in the reset"));
+      end
+    end
+    sector_enable_hold = 1'b0;
+    $display("partition reset swept over an accepted crossing: %0d beats due left, %0d were zero",
+             sector_flight_shown, sector_flight_cleared);
+  endtask
+
   task automatic run_resets_traffic();
     logic [31:0] rdata;
     bit done_before;
     int paused;
     set_cfg_period(50.0);
     power_up();
+    sector_reset_sweep();
     load_vectors("resets");
     run_case(0);
 
@@ -1374,12 +1688,17 @@ module tb_mor_top;
       link_data[link] = '0;
       link_valid[link] = 1'b0;
       link_crossing[link] = '0;
+      sector_pending_valid[link] = 1'b0;
+      sector_pending_crossing[link] = '0;
+      for (int slot = 0; slot < SectorRing; slot++) sector_expected[link][slot] = '0;
     end
+    for (int slot = 0; slot < SectorRing; slot++) sector_kind[slot] = SlotZero;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("part=%s", part_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = seed * 7919 + 17;
+    sector_random_state = seed * 104729 + 3;
     $display("run test=%s part=%s seed=%0d clk %0.3f ns", test_name, part_name, seed, clk_period_ns);
 
     case (test_name)
