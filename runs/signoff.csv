@@ -21,16 +21,16 @@ mor_top,bench_cycles_per_crossing,2
 mor_top,bench_latency_cycles,16
 mor_top,bench_traffic_end_ns,37612
 mor_top,bench_traffic_start_ns,29366
-mor_top,cell_area_um2,260908
+mor_top,cell_area_um2,258997
 mor_top,core_area_um2,4.67922e+06
 mor_top,die_area_um2,4.73e+06
 mor_top,excepted_endpoints,902
 mor_top,exceptions,16
-mor_top,hold_slack_ns,0.095384
+mor_top,hold_slack_ns,0.094798
 mor_top,max_delays_ns,12.475
 mor_top,period_ns,12.475
-mor_top,power_mw,78.7454
-mor_top,setup_slack_ns,1.23015
+mor_top,power_mw,79.0288
+mor_top,setup_slack_ns,1.28199
 mor_top,synth_cells,14585
 mor_top,timed_endpoints,20406
-mor_top,wire_length_um,2.50422e+06
+mor_top,wire_length_um,2.43314e+06
