@@ -16,17 +16,30 @@ $(TOP_VIEWS_DIR)/mor_top.lef $(TOP_VIEWS_DIR)/mor_top_slow.lib $(TOP_VIEWS_DIR)/
 	    || { tail -20 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 
-.PHONY: top-views handoff
+.PHONY: top-views
 top-views: $(TOP_VIEWS_DIR)/mor_top.lef
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-handoff: sector-gds sector-views top-gds top-views
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after
+# the ECO, with the timing reports by mode and corner and the sign-off's IR
+# reports, which a run of make signoff leaves in build/signoff
+# $(1) folder, $(2) level, $(3) GDS, $(4) netlist, $(5) views folder,
+# $(6) timing folder, $(7) sign-off report folder
+handoff_level = mkdir -p $(1)/reports && \
+  cp $(3) $(1)/$(2).gds && cp $(4) $(1)/$(2).v && \
+  cp $(5)/$(2).lef $(5)/$(2)_slow.lib $(5)/$(2)_typical.lib $(5)/$(2)_fast.lib \
+    $(5)/$(2)_slow.spef $(5)/$(2)_typical.spef $(5)/$(2)_fast.spef $(1)/ && \
+  cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(1)/ && \
+  for mode in func shift; do for corner in slow typical fast; do \
+    cp $(6)/$${mode}_$$corner.txt $(1)/reports/timing_$${mode}_$$corner.txt || exit 1; \
+  done; done && \
+  cp $(7)/ir/VDD.log $(1)/reports/ir_VDD.log && cp $(7)/ir/VSS.log $(1)/reports/ir_VSS.log
+
+.PHONY: handoff
+handoff: sector-gds sector-views sector-final-timing top-gds top-views top-final-timing \
+    eco-sector eco-sector-views eco-sector-timing eco-top eco-top-timing eco-top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mor_sector $(HANDOFF)/mor_top
-	cp $(SECTOR_FINAL_GDS) $(SECTOR_FINAL_NETLIST) $(HANDOFF)/mor_sector/
-	cp $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_*.lib $(SECTOR_VIEWS)/mor_sector_*.spef $(HANDOFF)/mor_sector/
-	cp constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc $(HANDOFF)/mor_sector/
-	cp $(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) $(HANDOFF)/mor_top/
-	cp $(TOP_VIEWS_DIR)/mor_top.lef $(TOP_VIEWS_DIR)/mor_top_*.lib $(TOP_VIEWS_DIR)/mor_top_*.spef $(HANDOFF)/mor_top/
-	cp constraints/mor_top.func.sdc constraints/mor_top.shift.sdc $(HANDOFF)/mor_top/
-	ls -l $(HANDOFF)/mor_sector $(HANDOFF)/mor_top
+	$(call handoff_level,$(HANDOFF)/frozen/mor_sector,mor_sector,$(SECTOR_FINAL_GDS),$(SECTOR_FINAL_NETLIST),$(SECTOR_VIEWS),$(BUILD)/mor_sector/final_timing,$(BUILD)/signoff/mor_sector)
+	$(call handoff_level,$(HANDOFF)/frozen/mor_top,mor_top,$(TOP_FINAL_GDS),$(TOP_FINAL_NETLIST),$(TOP_VIEWS_DIR),$(BUILD)/mor_top/final_timing,$(BUILD)/signoff/mor_top)
+	$(call handoff_level,$(HANDOFF)/eco/mor_sector,mor_sector,$(ECO_SECTOR_FINAL)/6_final.gds,$(ECO_SECTOR_FINAL)/6_final.v,$(ECO_SECTOR_VIEWS),$(ECO_SECTOR_TIMING),$(BUILD)/signoff/mor_sector_eco)
+	$(call handoff_level,$(HANDOFF)/eco/mor_top,mor_top,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.v,$(TOP_ECO_VIEWS),$(TOP_ECO)/final_timing,$(BUILD)/signoff/mor_top_eco)
+	find $(HANDOFF) -type f | sort

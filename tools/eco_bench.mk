@@ -1,0 +1,57 @@
+# Cross check of the rank ECO's testbench on the simulator
+
+ECO_CROSS := $(BUILD)/eco_tests/cross
+ECO_CROSS_THREADS ?= 4
+ECO_CROSS_RUNS := directed pairs
+ECO_CROSS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+ECO_CROSS_MODELS := $(ECO_CROSS_CELLS)/primitives.v $(ECO_CROSS_CELLS)/sky130_fd_sc_hd.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+# One build of the top's bench, with the kit's cell models for the clock
+# gate and the SRAM model: $(1) bench file, $(2) RTL files, $(3) folder
+eco_cross_build = rm -rf $(3) && mkdir -p $(3) && $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j $(ECO_CROSS_THREADS) --top-module tb_mor_top \
+  $(ECO_CROSS_MODELS) $(2) $(1) -Mdir $(3)/obj -o tb > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; exit 1; }
+
+$(ECO_CROSS)/frozen_bench_frozen_rtl/obj/tb: tb/tb_mor_top.sv $(TOP_RTL)
+	$(call eco_cross_build,tb/tb_mor_top.sv,$(TOP_RTL),$(ECO_CROSS)/frozen_bench_frozen_rtl)
+
+$(ECO_CROSS)/frozen_bench_eco_rtl/obj/tb: tb/tb_mor_top.sv $(ECO_STAMP)
+	$(call eco_cross_build,tb/tb_mor_top.sv,$(ECO_TOP_RTL),$(ECO_CROSS)/frozen_bench_eco_rtl)
+
+$(ECO_CROSS)/eco_bench_eco_rtl/obj/tb: $(ECO_STAMP)
+	$(call eco_cross_build,$(ECO_SOURCES)/tb/tb_mor_top.sv,$(ECO_TOP_RTL),$(ECO_CROSS)/eco_bench_eco_rtl)
+
+$(ECO_CROSS)/eco_bench_frozen_rtl/obj/tb: $(ECO_STAMP) $(TOP_RTL)
+	$(call eco_cross_build,$(ECO_SOURCES)/tb/tb_mor_top.sv,$(TOP_RTL),$(ECO_CROSS)/eco_bench_frozen_rtl)
+
+# The directed and pairs runs of one build, each judged by the bench's own
+# lines. A pass needs exit 0, BENCH PASS and no BENCH FAIL. An expected
+# failure needs a nonzero exit after the bench's closing BENCH FAIL count, at
+# least one result-beat mismatch and no error of another kind, so that a
+# crash or a vector file that can't be read never counts as one. $(1) build
+# name, $(2) pass or fail, $(3) folder that the bench's vector line names
+eco_cross_runs = @for run in $(ECO_CROSS_RUNS); do \
+  log=$(ECO_CROSS)/$(1)/$$run.log; \
+  $(ECO_CROSS)/$(1)/obj/tb +test=$$run +period_ns=12.475 > $$log 2>&1; code=$$?; \
+  read_ok=$$(grep -cE "^vectors $(3)$$run: [0-9]+ cases" $$log); \
+  closing=$$(grep -cE '^BENCH FAIL [0-9]+ errors' $$log); \
+  mismatches=$$(grep -c 'BENCH FAIL t=.*: result beat: expected' $$log); \
+  others=$$(grep 'BENCH FAIL t=' $$log | grep -vc ': result beat: expected'); \
+  if [ $(2) = pass ]; then \
+    [ $$code -eq 0 ] && [ $$read_ok -eq 1 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+  else \
+    [ $$code -ne 0 ] && [ $$read_ok -eq 1 ] && [ $$closing -eq 1 ] && [ $$mismatches -gt 0 ] && [ $$others -eq 0 ]; \
+  fi; ok=$$?; \
+  printf '%-24s %-9s exit %-4s result mismatches %-3s other errors %-3s expected %-5s %s\n' $(1) $$run $$code \
+    $$mismatches $$others $(2) $$([ $$ok -eq 0 ] && echo OK || echo WRONG); \
+  [ $$ok -eq 0 ] || { tail -5 $$log; exit 1; }; \
+done
+
+.PHONY: eco-bench-cross
+eco-bench-cross: $(ECO_CROSS)/frozen_bench_frozen_rtl/obj/tb $(ECO_CROSS)/frozen_bench_eco_rtl/obj/tb \
+    $(ECO_CROSS)/eco_bench_eco_rtl/obj/tb $(ECO_CROSS)/eco_bench_frozen_rtl/obj/tb
+	$(call eco_cross_runs,frozen_bench_frozen_rtl,pass,)
+	$(call eco_cross_runs,frozen_bench_eco_rtl,fail,)
+	$(call eco_cross_runs,eco_bench_eco_rtl,pass,$(ECO_SOURCES)/tests/cases/)
+	$(call eco_cross_runs,eco_bench_frozen_rtl,fail,$(ECO_SOURCES)/tests/cases/)
