@@ -71,6 +71,8 @@ include flow/mor_top/rules.mk
 include tools/top.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/eco_top.mk
+include tools/eco_bench.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
@@ -360,3 +362,19 @@ targets-check-bad:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# the same checks on the ECO databases of both levels
+ECO_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco CHECK_TOP_RESULTS=$(TOP_ECO_RESULTS) \
+  CHECK_SECTOR_NETLIST=$(ECO_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(ECO_SECTOR_FINAL)/6_final_SPEED.spef \
+  TARGETS_SECTOR_DEF=$(ECO_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_eco/report.json \
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_eco/report.json
+
+.PHONY: eco-scan-sim eco-four-state eco-flat-timing eco-targets-check
+eco-scan-sim:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan-sim
+eco-four-state:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) four-state
+eco-flat-timing:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) flat-timing
+eco-targets-check:
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) targets-check

@@ -9,7 +9,8 @@ Block views
 -----------
 
 ``make handoff`` builds both levels from the sources and collects the views
-in ``build/handoff/``, one folder a level.
+in ``build/handoff/``, one folder a level, before the ECO (``frozen``) and
+after it (``eco``).
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,17 @@ in ``build/handoff/``, one folder a level.
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
+
+The hand-off holds two sets of these views. ``frozen`` is the design as
+closed, with the rank of quality and pT. ``eco`` carries the duplicate rule
+of the ECO (rank by quality, hit layers and the lower phi) in all four
+partitions. The two sets have the same outlines, pins, pin order, supply
+pins and port timing budgets, so the ECO views replace the frozen ones
+without any change around the block. Inside ``mor_top`` only the partitions
+differ: the top's own cells and wires are those of the frozen layout. Each
+set comes with its timing reports (setup and hold by mode and corner) and
+the static IR reports of its sign-off, and ``make handoff`` needs a run of
+``make signoff`` before it for the latter.
 
 The SRAM has a typical-corner model only. Every timing figure through an
 SRAM, in the views and in the reports, is an estimate carried at the slow

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, runs the sign-off command on each and then the
-# project's own checks, and ends with the count of steps passed and failed.
+# Rebuilds both levels to GDS, the ECO included, runs the sign-off command on
+# each and the project's own checks, and ends with the count of steps passed
+# and failed.
 set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_all
@@ -25,18 +26,33 @@ step() {
     grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|N/A) " "$logs/$name.log" | sed 's/^/      /'
 }
 
+# The release bars apply unless RELEASE is set empty.
+release=${RELEASE---release}
+
 # Partition, then the top that places it. The routed timing of each level
 # also writes each corner's SPEF, which flat timing reads.
 step sector-build make THREADS="$threads" sector-gds sector-views sector-final-timing
-step sector-signoff signoff run signoff/mor_sector.toml -j "$threads"
-step top-build make THREADS="$threads" top-gds top-final-timing
-step top-signoff signoff run signoff/mor_top.toml -j "$threads"
+step sector-signoff signoff run signoff/mor_sector.toml -j "$threads" $release
+step top-build make THREADS="$threads" top-gds top-final-timing top-views
+step top-signoff signoff run signoff/mor_top.toml -j "$threads" $release
 
 # what the sign-off command does not check
 step scan-shift make CHECK_STAGE=final scan-sim
 step four-state make CHECK_STAGE=final four-state
 step flat-timing make CHECK_STAGE=final flat-timing
 step targets make CHECK_STAGE=final targets-check
+
+# The ECO of the rank rule on the routed partition, then the top that takes
+# its views, each signed off with its own configuration, and the same own
+# checks on the ECO databases.
+step eco-sector-build make THREADS="$threads" eco-sector eco-sector-views eco-sector-timing eco-sector-record
+step eco-sector-signoff signoff run signoff/mor_sector_eco.toml -j "$threads" $release
+step eco-top-build make THREADS="$threads" eco-top eco-top-timing eco-top-views
+step eco-top-signoff signoff run signoff/mor_top_eco.toml -j "$threads" $release
+step eco-scan-shift make eco-scan-sim
+step eco-four-state make eco-four-state
+step eco-flat-timing make eco-flat-timing
+step eco-targets make eco-targets-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"
