@@ -396,8 +396,11 @@ compare into ``c2_outranks``:
    * - total
      - 8.7 to 9.2 ns
 
-This leaves 1.7 to 2.2 ns at ss, more than the 0.8 ns that the frozen
-partition's worst path has. A trial synthesis of the eight counts and 28
+This would leave 1.7 to 2.2 ns at ss. The ECO database shows less: the
+synthesis with the frozen settings builds the compare as a chain of
+``o221ai`` gates after three full-adder levels, and the worst rank path
+takes about 11 ns, so the partition's worst setup slack at ss fell from
++0.80 to +0.25 ns by the flow's own extraction (run ``mor_sector_eco``). A trial synthesis of the eight counts and 28
 comparators alone, between registers, met the clock with 1.5 ns to spare
 before any wire, built for area. The quality and phi terms of the compare
 settle early, so the layer bits are the last to arrive. The new ORs load
@@ -409,11 +412,10 @@ Cells
 
 The trial synthesis gave about 800 gates for the new counts and comparators,
 against about 360 for the 28 comparators of quality and pT that they
-replace. The bound on the change is taken from the cones of the patched
-partition synthesized with the frozen settings, plus a third for repair
-buffers and resizing, and counts functional instances added. Fill, tap
-and antenna diode cells do not count. The first figure, 1,200 cells, is
-checked against that synthesis in the ECO run's record.
+replace. The patched partition synthesized with the frozen settings has
+917 gates in the 28 new cones. With 30% more for repair buffers and
+resizing, the change may add at most 1,200 functional instances. Fill,
+decap, tap and antenna diode cells do not count.
 
 The ECO uses a spare gate where the new netlist has a gate of the spare's
 kind within about 40 um of where the new gate would go. Every other new

@@ -31,6 +31,13 @@ step vectors-current bash -c "python3 model/gen_cases.py --out $logs/cases && di
 step sector-function signoff run signoff/mor_sector.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector"
 step top-function signoff run signoff/mor_top.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_top"
 
+# the ECO's patched sources: model, the testbenches crossed on both RTLs,
+# and the function of the ECO partition and top
+step eco-model bash -c "make eco-sources && python3 -m unittest discover -s build/eco/src/model"
+step eco-bench-cross make eco-bench-cross
+step eco-sector-function signoff run signoff/mor_sector_eco.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector_eco"
+step eco-top-function signoff run signoff/mor_top_eco.toml --only lock,design,bench --out "$logs/signoff_mor_top_eco"
+
 # partition flow through placement, its constraints, floorplan and proof
 step sector-place make sector-place sector-timing
 step constraints make constraints-check constraints-check-bad
@@ -40,6 +47,9 @@ step sector-equivalence make sector-equiv
 # early sign-off of both levels
 step sector-early bash -c "make sector-place && signoff run signoff/mor_sector.toml --early build/mor_sector/flow/results/sky130hd/mor_sector/base/3_place.def"
 step top-early bash -c "make top-synth sector-views && signoff run signoff/mor_top.toml --early build/mor_top/synth/mor_top.v"
+
+# the ECO's cones against the routed partition, and their bad case
+step eco-cones make eco-sector-cones eco-sector-cones-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"
