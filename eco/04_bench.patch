@@ -43,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=regport``
       - 50 ns, four ``clk`` periods in the STATUS clear
       - Reset values, ID, CTRL, THRESH bit by bit, read-only and reserved bits,
-@@ -192,6 +199,53 @@
+@@ -206,6 +213,53 @@
  
  The model's own test is ``python3 -m unittest discover -s model``.
  
@@ -97,7 +97,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Running
  -------
  
-@@ -212,3 +266,7 @@
+@@ -226,3 +280,7 @@
  All nine runs pass on the RTL committed beside this bench, in Verilator (about
  6 s together) and in that simulator, also from a random start state. There is
  no listed miss.

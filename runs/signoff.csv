@@ -16,6 +16,23 @@ mor_sector,setup_slack_ns,0.947193
 mor_sector,synth_cells,9052
 mor_sector,timed_endpoints,9436
 mor_sector,wire_length_um,586056
+mor_sector_eco,bench_cycles,2758
+mor_sector_eco,bench_cycles_per_crossing,2
+mor_sector_eco,bench_latency_cycles,16
+mor_sector_eco,bench_traffic_end_ns,34418
+mor_sector_eco,bench_traffic_start_ns,26172
+mor_sector_eco,cell_area_um2,138742
+mor_sector_eco,core_area_um2,244367
+mor_sector_eco,die_area_um2,255938
+mor_sector_eco,excepted_endpoints,0
+mor_sector_eco,exceptions,2
+mor_sector_eco,hold_slack_ns,0.079958
+mor_sector_eco,period_ns,12.475
+mor_sector_eco,power_mw,4.60631
+mor_sector_eco,setup_slack_ns,0.525246
+mor_sector_eco,synth_cells,9367
+mor_sector_eco,timed_endpoints,9436
+mor_sector_eco,wire_length_um,634046
 mor_top,bench_cycles,3014
 mor_top,bench_cycles_per_crossing,2
 mor_top,bench_latency_cycles,16
