@@ -2,8 +2,8 @@
 
 # The top's own wires are unchanged, so the frozen layout's extracted SPEF
 # per corner stands. A repair is written only where these views need one:
-# the script stops with the endpoints that fail, and otherwise the top's
-# database is taken over unchanged.
+# the script stops with the endpoints that fail, and otherwise writes the
+# top's database unchanged as the ECO's DEF.
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -32,3 +32,5 @@ puts "eco: $setup_misses setup and $hold_misses hold endpoints fail at the ECO v
 if {$setup_misses || $hold_misses} {
   error "eco: the top needs a repair at the ECO views"
 }
+
+write_def $::env(ECO_DEF)
