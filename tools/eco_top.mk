@@ -14,11 +14,11 @@ $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6
 	mkdir -p $(@D) $(TOP_ECO)
 	MOR_SRAM_LIB=$(SRAM_LIB) ECO_SECTOR_VIEWS=$(ECO_SECTOR_VIEWS) ECO_START=$(TOP_RESULTS)/6_final.odb \
 	  MOR_FLOW_SDC=constraints/mor_top.flow.sdc ECO_SPEF_SLOW=$(TOP_RESULTS)/6_final_slow.spef \
-	  ECO_SPEF_FAST=$(TOP_RESULTS)/6_final_fast.spef \
+	  ECO_SPEF_FAST=$(TOP_RESULTS)/6_final_fast.spef ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def \
 	  $(LAYOUT) -exit -threads $(THREADS) flow/mor_top/eco_timing.tcl > $(TOP_ECO)/eco_timing.log 2>&1 \
 	  || { tail -30 $(TOP_ECO)/eco_timing.log; exit 1; }
 	grep "^eco:" $(TOP_ECO)/eco_timing.log
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
 	  $(TOP_RESULTS)/scan_chains.txt $(@D)/
 
 # GDS with the ECO partition merged in
