@@ -150,3 +150,34 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - die 707.48 x 361.76 um
+   * - ``mor_sector_eco``
+     - de14488
+     - ``mor_sector``
+     - ECO of the rank rule on the routed partition, to GDS and views
+     - +0.253 (flow's extraction)
+     - 0
+     - +0.074 (ff, flow's extraction)
+     - none (incremental)
+     - 0 router
+     - 1,129 cells added, 467 removed; 58.5% routed
+   * - ``mor_sector_eco_signoff_1``
+     - 135a686
+     - ``mor_sector`` (ECO)
+     - whole sign-off, SIGNOFF PASS, figures recorded
+     - +0.525
+     - 0
+     - +0.080 (ff)
+     - none
+     - 0
+     - die 707.48 x 361.76 um, frozen pins, order, outline and clock tree
+   * - ``mor_top_eco_signoff_1``
+     - 135a686
+     - ``mor_top`` (ECO)
+     - the ECO partition's views and GDS in the frozen top, whole sign-off,
+       SIGNOFF PASS, figures recorded
+     - +1.282
+     - 0
+     - +0.095 (ff)
+     - unchanged
+     - 0
+     - no top cell added, removed, resized or moved

@@ -51,3 +51,21 @@ mor_top,setup_slack_ns,1.28199
 mor_top,synth_cells,14585
 mor_top,timed_endpoints,20406
 mor_top,wire_length_um,2.43314e+06
+mor_top_eco,bench_cycles,2758
+mor_top_eco,bench_cycles_per_crossing,2
+mor_top_eco,bench_latency_cycles,16
+mor_top_eco,bench_traffic_end_ns,34418
+mor_top_eco,bench_traffic_start_ns,26172
+mor_top_eco,cell_area_um2,258997
+mor_top_eco,core_area_um2,4.67922e+06
+mor_top_eco,die_area_um2,4.73e+06
+mor_top_eco,excepted_endpoints,902
+mor_top_eco,exceptions,16
+mor_top_eco,hold_slack_ns,0.094798
+mor_top_eco,max_delays_ns,12.475
+mor_top_eco,period_ns,12.475
+mor_top_eco,power_mw,80.8783
+mor_top_eco,setup_slack_ns,1.28199
+mor_top_eco,synth_cells,14585
+mor_top_eco,timed_endpoints,20406
+mor_top_eco,wire_length_um,2.43314e+06
