@@ -186,16 +186,17 @@ hand. Severities follow the tables above.
      - The interface states that the one rank order serves rules 5 and 6,
        with this case as its example. Keeping pT for reassignment would
        need 28 more registers.
-     - ECO directed case of a shared hit between non-duplicates
-     - open
+     - ECO directed case ``rank_reassign_by_layers`` (with ``_by_phi``
+       and ``_by_slot``)
+     - passes (ECO run ``directed``; ``make eco-bench-cross``)
    * - ECO-2
      - phi had no encoding, and ``~phi`` is right only for unsigned phi
        (0x7F against 0x80 gives opposite answers signed and unsigned).
      - moderate
      - phi is unsigned, 0 to 255, and compared unsigned.
-     - ECO directed cases with phi 0x7F against 0x80 and 0x00 against
-       0xFF, on either slot
-     - open
+     - ECO directed cases ``rank_phi_7f_over_80_*`` and
+       ``rank_phi_00_over_ff_*``, on either slot
+     - passes (ECO run ``directed``)
    * - ECO-3
      - Taking the whole fan-in of the rank registers would also take their
        scan inputs and clocks from the new netlist, breaking the chains and
@@ -206,7 +207,8 @@ hand. Severities follow the tables above.
      - scan shift simulation of the ECO netlists against the frozen chain
        order; ``frozen`` with clock tree kept; equivalence with the patched
        netlist
-     - open
+     - passes: 16 chains of both levels flop by flop, clock tree 0 changes,
+       2,275 registers proved (``mor_sector_eco_signoff_1``)
    * - ECO-4
      - The top's frozen list must admit the buffers or resized cells that
        the top's ECO may add.
@@ -215,7 +217,7 @@ hand. Severities follow the tables above.
        which counts only start cells moved or removed; its ECO holds every
        start cell in place.
      - ``frozen`` of the top's ECO sign-off
-     - open
+     - passes: no top cell added, moved or resized (``mor_top_eco``)
    * - ECO-5
      - Flat timing, the IR share of each level, the before-and-after
        reports and the top's bench on the patched sources were not in the
@@ -223,7 +225,7 @@ hand. Severities follow the tables above.
      - moderate
      - Listed in the ECO flow and run by ``make signoff``.
      - ``make signoff``: own checks on the ECO databases, ``make handoff``
-     - open
+     - passes (``release_1``)
    * - ECO-6
      - The rank budget said 16 bits and 7 ns in one place and 15 bits and
        8.6 ns in another, and left out the capture setup and the hit nets'
@@ -232,7 +234,8 @@ hand. Severities follow the tables above.
      - Budget corrected; both cycle 2 path groups are timed again.
      - ss timing of ``c2_outranks`` and of the shared counts on the ECO
        database
-     - open
+     - met with +0.525 ns on the rank path; the path takes about 11 ns, more
+       than the corrected estimate (``mor_sector_eco``)
    * - ECO-7
      - The cell bound came from an area-built trial and did not say what
        counts; fill cells leave no free space.
@@ -240,4 +243,4 @@ hand. Severities follow the tables above.
      - The bound counts functional instances, is checked against the
        synthesis with the frozen settings, and fill is removed first.
      - the ECO run's record of cells by class
-     - open
+     - 1,129 added against 1,200, 467 removed, 0 resized (``mor_sector_eco``)

@@ -140,6 +140,16 @@ macro's typical-only model and are estimates. Each run's record is the
      - none after the tree (61, 2, 13, 2, 2 tracks in the runs before)
      - 0 router
      - 62.9% with taps and macros; middle SRAM channel 112.44 um
+   * - ``mor_top_signoff_5``
+     - 8e39b1f
+     - ``mor_top``
+     - whole sign-off of ``mor_top_route_2``, SIGNOFF PASS, figures recorded
+     - +1.282
+     - 0
+     - +0.095 (ff)
+     - none after the tree
+     - 0
+     - cells 258,997 um2, 62.9% with taps and macros
    * - ``mor_sector_signoff_4``
      - 8e39b1f
      - ``mor_sector``
@@ -181,3 +191,14 @@ macro's typical-only model and are estimates. Each run's record is the
      - unchanged
      - 0
      - no top cell added, removed, resized or moved
+   * - ``release_1``
+     - 1589a08
+     - both levels, before and after the ECO
+     - ``make signoff`` from a clean clone: SIGNOFF PASS with the release
+       bars at all four configurations, every own check passes
+     - +0.947, +1.282, +0.525, +1.282
+     - 0
+     - +0.084, +0.095, +0.080, +0.095 (ff)
+     - none
+     - 0
+     - as in the runs above, byte for byte

@@ -170,4 +170,11 @@ Results
      - 0
 
 Hold at ff came out 0.026 ns thinner than before, still positive. The
-whole sign-off of this layout is recorded in ``mor_top_signoff_5``.
+whole sign-off of this layout (``mor_top_signoff_5``) passed with 29
+checks: setup +1.282 ns at ss, hold +0.095 ns at ff, clock skew 0.204 ns
+and port skew 0.113 ns at ss (0.440 and 0.269 ns before), drop 0.244%::
+
+    PASS  clocks  port_skew/func/ss_100C_1v60/clk: 0.11302 ns (at most 0.5),
+          u_lookup2.capture[0][14]$_DFF_P_/CLK at 4.084, mean 3.971
+    PASS  ir      drop/VSS: 0.24417 % (at most 2), 4.39 mV at u_lookup2.u_sram_a.u_macro
+    SIGNOFF PASS mor_top: 29 passed

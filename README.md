@@ -12,76 +12,101 @@ times under a top level.
 
 <img src="runs/mor_top_route.png" alt="routed top level" width="400">
 
-The routed top (2,200 by 2,150 um, run `mor_top_route`): the four partitions
+The routed top (2,200 by 2,150 um, run `mor_top_route_2`): the four partitions
 on the west, the eight SRAMs in four rows of two, the sort in the east strip.
 
-## Status
+## Release 1.0
 
-Both levels are routed to GDS and each has passed a whole run of the sign-off
-command `signoff` (SIGNOFF PASS): `mor_sector` in `mor_sector_signoff_3`
-and again on the same layout after the top's scan change, `mor_top` in
-`mor_top_signoff_4`.
-The RTL is frozen at commit 002c3ea. The figures below come from the
-layouts of commit 25f49ab and the runs named; SRAM timing rests on the
-macro's typical-only model and is an estimate.
+This is release 1.0. It holds two databases of each level. The frozen
+design was closed with the rank of quality and pT. The ECO then changed the
+duplicate rule inside the partition to quality, hit layers and the lower
+phi, on the routed partition, and all four placements took it without a
+change of the top's own cells. Both databases of both levels give SIGNOFF
+PASS with the release bars, and every project check passes, in one run of
+`make signoff` from a clean clone (run `release_1`, commit 1589a08).
+The RTL of the frozen design is frozen at commit 002c3ea; the ECO's changes
+stand as patches in `eco/`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at ss (0.375 ns uncertainty, 5% OCV) | 12.475 ns met | partition +0.947 ns, top +1.230 ns, flat across both levels +0.802 ns | `mor_sector_signoff_3`, `mor_top_signoff_4` |
-| Hold at ff | met | partition +0.084 ns, top +0.095 ns, flat +0.104 ns | same |
-| Register-port clock | 50 ns, asynchronous | met; crossings bounded at one clk period | `mor_top_signoff_4` |
-| Scan shift | 40 ns in both clock ports | met (shift mode at ss and ff) | same |
-| Throughput | one crossing every 2 cycles | 2 cycles per crossing | testbench, `workload` run |
-| Latency | 16 cycles, fixed | 16 cycles for every crossing | testbench, every run |
-| Port budgets | links 5.0 ns in, results 5.6 ns out, register port 25 ns | met, from the mean clock arrival | `mor_top_signoff_4` |
-| Clock-pin slew at tt | 150 ps | partition 122 ps, top 113 ps | same |
-| Static IR drop | 1% partition, 2% top | 0.008%, 0.232%, 0.24% together | same |
-| DRC, LVS, antennas | clean | clean at both levels | same |
-| Partition utilization | 48% at the start | 48.3% at the start, 56.4% routed | `mor_sector_place`, `mor_sector_signoff_3` |
-| Channels between partitions | at most 30 um | 29.92 um | `mor_top_route` |
-| Scan chains | about 1,300 flops | eleven clk chains of 1,209 or 1,210 flops, one cfg_clk chain of 65, each shifted flop by flop | `mor_top_signoff_4` |
-| Partition size | about 14,000 cells | 9,052 after synthesis | `mor_sector_place` |
-| Top's own logic | about 14,000 cells | 14,585 after synthesis, macros included | `mor_top_signoff_4` |
-| Power on the workload | | 78.7 mW, with 3 mW counted for each SRAM in the IR analysis | `mor_top_signoff_4` |
+The figures below come from the layouts of commit 1589a08. Setup and
+hold are sign-off's, with 0.375 ns setup uncertainty and 5% derates; flat
+timing is the project's own, across both levels with each level's extracted
+wires. SRAM timing rests on the macro's typical-only model, so every figure
+through an SRAM is an estimate.
 
-What is closed:
+| Target | Specification | Frozen | After the ECO | Run |
+|---|---|---|---|---|
+| Core clock, setup at ss | 12.475 ns met | partition +0.947 ns, top +1.282 ns, flat +0.802 ns | partition +0.525 ns, top +1.282 ns, flat +0.254 ns | `mor_sector_signoff_4`, `mor_top_signoff_5`, `mor_sector_eco_signoff_1`, `mor_top_eco_signoff_1` |
+| Hold at ff | met | partition +0.084 ns, top +0.095 ns, flat +0.078 ns | partition +0.080 ns, top +0.095 ns, flat +0.078 ns | same |
+| Register-port clock | 50 ns, asynchronous | met; crossings bounded at one clk period | met | same |
+| Scan shift | 40 ns in both clock ports | met at ss and ff | met at ss and ff | same |
+| Throughput | one crossing every 2 cycles | 2 cycles per crossing | 2 cycles per crossing | testbench, `workload` run |
+| Latency | 16 cycles, fixed | 16 cycles for every crossing | 16 cycles for every crossing | testbench, every run |
+| Port budgets | links 5.0 ns in, results 5.6 ns out, register port 25 ns | met | met | sign-off runs above |
+| Clock skew at the top's registers (ss) | port registers within 0.5 ns of the mean | 0.204 ns, port skew 0.113 ns | 0.204 ns, port skew 0.113 ns | same |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.008%, 0.244%, 0.25% | 0.008%, 0.247%, 0.26% | same |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | same |
+| Partition outline | 707.48 x 361.76 um | 707.48 x 361.76 um | unchanged (pins, pin order, outline and clock tree kept) | `mor_sector_eco_signoff_1` |
+| Top outline | 2,200 x 2,150 um | 2,200 x 2,150 um | unchanged, no top cell changed | `mor_top_eco_signoff_1` |
+| Cells of the ECO | at most 1,200 added (plan) | | 1,129 added, 467 removed | `mor_sector_eco` |
+| Partition utilization | 48% at the start | 48.3% at the start, 56.4% routed | 58.5% routed | `mor_sector_place`, `mor_sector_eco` |
+| Channels between partitions | at most 30 um | 29.92 um | 29.92 um | `targets-check` |
+| Scan chains | about 1,300 flops | eleven clk chains of 1,209 or 1,210, one cfg_clk chain of 65, each shifted flop by flop | the same chains, in the frozen order | `release_1` |
+| Global route of the top | no overflow over the reserve | none after the tree | unchanged | `mor_top_route_2` |
+| Size | about 14,000 cells a partition and for the top's own logic | 9,052 and 14,585 after synthesis | 9,367 a partition | sign-off `size` |
+| Power on the workload | | 79.0 mW (top with partitions and SRAMs) | 80.9 mW | same |
 
-- the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
-  review table (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`);
+## What is closed and what is open
+
+Closed:
+
+- the specification (`doc/interface.rst`), the plan with the ECO's section
+  (`doc/plan.rst`), the review tables of the plan and of the ECO
+  (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
 - the RTL of both levels (frozen), the reference model and the testbench,
-  which passes its nine runs at both levels with line and branch coverage
-  above 90% and the mutant bars met;
-- constraints of both levels in both modes (`func`, `shift`);
-- both levels from synthesis to GDS, with their whole sign-off passing, and
-  the project's own checks (scan shift through every chain with the
-  test-mode exit, the four-state run, flat timing across both levels, and the
-  targets that the sign-off command does not measure).
+  with its nine runs at both levels, coverage above the bars and every
+  control mutant of the partition caught;
+- the ECO: patches of the RTL, model, vectors and testbench in `eco/`, the
+  scripted stage on the routed partition, the top's check at the new views,
+  and the frozen and ECO testbenches shown to fail on each other's RTL
+  (`make eco-bench-cross`);
+- both levels from synthesis to GDS, before and after the ECO, with the
+  whole sign-off passing with the release bars and the project's own checks
+  (scan shift through every chain, the four-state run, flat timing across
+  both levels at ss and ff in both modes, and the targets that the sign-off
+  command does not measure);
+- the hand-off views and reports of both levels before and after the ECO
+  (`make handoff`).
 
-What is open (rows of `signoff/pending` where the sign-off sees them):
+Open, with nothing listed in `signoff/pending`:
 
-- the ECO of the duplicate rule, which has not been started;
-- metal density fill and the density rules were not run, and the top's DRC
-  takes the partitions and SRAMs as black boxes;
-- hold margins at ff are thin (+0.084 ns partition, +0.095 ns top), and the
-  top's global route leaves 34 tracks over the 20% reserve in the middle SRAM
-  channel before detailed routing, which ends clean;
-- the testbench's own list of what it leaves unchecked is in `tb/README.rst`.
+- metal fill and the density rules were not run; they are left to the chip
+  (`doc/integration.rst`), and the top's DRC takes the partitions and SRAMs
+  as black boxes;
+- hold margins at ff are thin at both levels (+0.078 to +0.095 ns);
+- six mutants of the top-level draw survive, within the bars. The testbench
+  lists why the ports cannot show them (`tb/README.rst`); one of them, a reset
+  synchronizer released an edge early, could be caught if the interface gave
+  the first link beat accepted after a reset;
+- the rank path of the ECO takes about 11 ns at ss, longer than the plan's
+  estimate, and leaves +0.525 ns;
+- the reset ports' budgets count from the tree's mean arrival while their
+  max-delay bound ignores the capture latency (about 4 ns pessimistic at ss).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, one module per file (frozen) |
+| `eco/` | the ECO's patches of the RTL, model, vector generator and testbench |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of the bench's vectors |
 | `tests/cases/` | vectors and bad inputs written by the project |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and view scripts |
 | `tools/` | the make rules and scripts that run the team's tools, with their versions (`tools/README.rst`) |
 | `scripts/` | the project's own checks, CI and sign-off steps |
-| `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, plan, review table, integration notes |
+| `signoff/` | sign-off configurations of both levels before and after the ECO, locked limits and open items |
+| `doc/` | specification, plan, review tables, integration notes |
 | `runs/` | the runs table, run records, sign-off excerpts and layout pictures |
 
 ## Building and testing
@@ -89,16 +114,20 @@ What is open (rows of `signoff/pending` where the sign-off sees them):
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
-both levels, takes the partition through placement with its floorplan,
-constraint and equivalence checks, and runs early sign-off at both levels.
-It takes about ten minutes.
+both levels and for the ECO, crosses the frozen and ECO testbenches on both
+RTLs, takes the partition through placement with its floorplan, constraint
+and equivalence checks, runs early sign-off at both levels and compares the
+ECO's cones with the routed partition. It takes about fifteen minutes.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs the whole
-sign-off on each and then the project's own checks (about 45 minutes).
-`make handoff` collects the GDS, LEF, Liberty, netlist, SPEF and SDC of both
-levels in `build/handoff/`.
+`make signoff` rebuilds both levels from the sources to GDS, the ECO
+included, runs the whole sign-off with the release bars on the four
+configurations (`mor_sector`, `mor_top`, `mor_sector_eco`, `mor_top_eco`)
+and the project's own checks on both databases (about 85
+minutes). `make handoff`, after it, collects the GDS, LEF, Liberty per
+corner, netlist, SPEF per corner, SDC by mode and the timing and IR reports
+of both levels before and after the ECO in `build/handoff/`.
 
 The project needs the sign-off command `signoff`, the team's tools named in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA,
-Verilator and the sky130A PDK in `$PDK_ROOT`. `build/` holds every result and
-may be a link to a cache folder.
+KLayout, Verilator, `patch` and the sky130A PDK in `$PDK_ROOT`. `build/` holds
+every result and may be a link to a cache folder.
