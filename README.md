@@ -49,10 +49,10 @@ through an SRAM is an estimate.
 | Top outline | 2,200 x 2,150 um | 2,200 x 2,150 um | unchanged, no top cell changed | `mor_top_eco_signoff_1` |
 | Cells of the ECO | at most 1,200 added (plan) | | 1,129 added, 467 removed | `mor_sector_eco` |
 | Partition utilization | 48% at the start | 48.3% at the start, 56.4% routed | 58.5% routed | `mor_sector_place`, `mor_sector_eco` |
-| Channels between partitions | at most 30 um | 29.92 um | 29.92 um | `targets-check` |
+| Channels between partitions | at most 30 um | 29.92 um | 29.92 um | `release_1` (targets) |
 | Scan chains | about 1,300 flops | eleven clk chains of 1,209 or 1,210, one cfg_clk chain of 65, each shifted flop by flop | the same chains, in the frozen order | `release_1` |
 | Global route of the top | no overflow over the reserve | none after the tree | unchanged | `mor_top_route_2` |
-| Size | about 14,000 cells a partition and for the top's own logic | 9,052 and 14,585 after synthesis | 9,367 a partition | sign-off `size` |
+| Size | about 14,000 cells a partition and for the top's own logic | 9,052 and 14,585 after synthesis | 9,367 a partition | `mor_sector_signoff_4`, `mor_top_signoff_5`, `mor_sector_eco_signoff_1` |
 | Power on the workload | | 79.0 mW (top with partitions and SRAMs) | 80.9 mW | same |
 
 ## What is closed and what is open
