@@ -37,6 +37,27 @@ only the scan chain. They stay in the layout, so that no register is
 removed and the clock tree keeps its sinks. The equivalence proof passes
 with them in place.
 
+Testbenches
+-----------
+
+The ECO's testbench is the frozen one with its patch, reading the vectors
+of the patched model, which add the rank cases. ``make eco-bench-cross``
+ran the directed and pairs runs of both testbenches on both RTLs. Each
+testbench passes only on its own RTL::
+
+    frozen_bench_frozen_rtl  directed  exit 0  result mismatches 0   expected pass  OK
+    frozen_bench_frozen_rtl  pairs     exit 0  result mismatches 0   expected pass  OK
+    frozen_bench_eco_rtl     directed  exit 1  result mismatches 1   expected fail  OK
+    frozen_bench_eco_rtl     pairs     exit 1  result mismatches 20  expected fail  OK
+    eco_bench_eco_rtl        directed  exit 0  result mismatches 0   expected pass  OK
+    eco_bench_eco_rtl        pairs     exit 0  result mismatches 0   expected pass  OK
+    eco_bench_frozen_rtl     directed  exit 1  result mismatches 17  expected fail  OK
+    eco_bench_frozen_rtl     pairs     exit 1  result mismatches 20  expected fail  OK
+
+A count of 20 is where the testbench stops itself. The ECO configuration's
+mutant draw caught 30 of 30 (control 20 of 20), three of them in
+``mor_rank`` and the layer count.
+
 Results
 -------
 
