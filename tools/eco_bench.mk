@@ -1,4 +1,4 @@
-# Cross check of the rank ECO's testbench on the simulator
+# Cross checks of the ECO testbenches on the simulator
 
 ECO_CROSS := $(BUILD)/eco_tests/cross
 ECO_CROSS_THREADS ?= 4
@@ -55,3 +55,58 @@ eco-bench-cross: $(ECO_CROSS)/frozen_bench_frozen_rtl/obj/tb $(ECO_CROSS)/frozen
 	$(call eco_cross_runs,frozen_bench_eco_rtl,fail,)
 	$(call eco_cross_runs,eco_bench_eco_rtl,pass,$(ECO_SOURCES)/tests/cases/)
 	$(call eco_cross_runs,eco_bench_frozen_rtl,fail,$(ECO_SOURCES)/tests/cases/)
+
+# Cross check of the release 1.1 testbench against the rank ECO's
+
+ECO2_CROSS := $(BUILD)/eco_tests/cross2
+
+$(ECO2_CROSS)/eco_bench_eco_rtl/obj/tb: $(ECO_STAMP)
+	$(call eco_cross_build,$(ECO_SOURCES)/tb/tb_mor_top.sv,$(ECO_TOP_RTL),$(ECO2_CROSS)/eco_bench_eco_rtl)
+
+$(ECO2_CROSS)/eco_bench_eco2_rtl/obj/tb: $(ECO_STAMP) $(ECO2_STAMP)
+	$(call eco_cross_build,$(ECO_SOURCES)/tb/tb_mor_top.sv,$(ECO2_TOP_RTL),$(ECO2_CROSS)/eco_bench_eco2_rtl)
+
+$(ECO2_CROSS)/eco2_bench_eco2_rtl/obj/tb: $(ECO2_STAMP)
+	$(call eco_cross_build,$(ECO2_SOURCES)/tb/tb_mor_top.sv,$(ECO2_TOP_RTL),$(ECO2_CROSS)/eco2_bench_eco2_rtl)
+
+$(ECO2_CROSS)/eco2_bench_eco_rtl/obj/tb: $(ECO2_STAMP) $(ECO_STAMP)
+	$(call eco_cross_build,$(ECO2_SOURCES)/tb/tb_mor_top.sv,$(ECO_TOP_RTL),$(ECO2_CROSS)/eco2_bench_eco_rtl)
+
+# The runs of one build, each judged by the bench's own lines: $(1) build
+# name, $(2) folder that the bench's vector line names, $(3) runs that must
+# pass, $(4) runs that must fail. A pass needs exit 0, BENCH PASS and no
+# BENCH FAIL. An expected failure needs a nonzero exit after the bench's
+# closing BENCH FAIL count and at least one result-beat mismatch. Besides
+# those, only the release 1.1 bench's error for a partition lane that is
+# valid at pattern 0000 may show, so that a crash or a vector file that
+# can't be read never counts. +part=traffic picks the reset run in traffic
+# and the other runs ignore it.
+eco2_cross_runs = @for run in $(3) $(4); do \
+  expected=pass; \
+  case " $(4) " in *" $$run "*) expected=fail;; esac; \
+  log=$(ECO2_CROSS)/$(1)/$$run.log; \
+  $(ECO2_CROSS)/$(1)/obj/tb +test=$$run +part=traffic +period_ns=12.475 > $$log 2>&1; code=$$?; \
+  read_ok=$$(grep -cE "^vectors $(2)$$run: [0-9]+ cases" $$log); \
+  closing=$$(grep -cE '^BENCH FAIL [0-9]+ errors' $$log); \
+  mismatches=$$(grep -c 'BENCH FAIL t=.*: result beat: expected' $$log); \
+  lanes=$$(grep -c 'BENCH FAIL t=.*: valid with station pattern 0000' $$log); \
+  others=$$(grep 'BENCH FAIL t=' $$log | grep -v ': result beat: expected' | grep -vc ': valid with station pattern 0000'); \
+  if [ $$expected = pass ]; then \
+    [ $$code -eq 0 ] && [ $$read_ok -eq 1 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+  else \
+    [ $$code -ne 0 ] && [ $$read_ok -eq 1 ] && [ $$closing -eq 1 ] && [ $$mismatches -gt 0 ] && [ $$others -eq 0 ]; \
+  fi; ok=$$?; \
+  printf '%-20s %-9s exit %-4s result mismatches %-3s lane errors %-3s other errors %-3s expected %-5s %s\n' $(1) \
+    $$run $$code $$mismatches $$lanes $$others $$expected $$([ $$ok -eq 0 ] && echo OK || echo WRONG); \
+  [ $$ok -eq 0 ] || { tail -5 $$log; exit 1; }; \
+done
+
+# The rank bench's pairs and reset vectors leave no survivor at pattern 0000
+# among the eight results, so they must still pass on the release 1.1 RTL.
+.PHONY: eco2-bench-cross
+eco2-bench-cross: $(ECO2_CROSS)/eco_bench_eco_rtl/obj/tb $(ECO2_CROSS)/eco_bench_eco2_rtl/obj/tb \
+    $(ECO2_CROSS)/eco2_bench_eco2_rtl/obj/tb $(ECO2_CROSS)/eco2_bench_eco_rtl/obj/tb
+	$(call eco2_cross_runs,eco_bench_eco_rtl,$(ECO_SOURCES)/tests/cases/,directed pairs resets,)
+	$(call eco2_cross_runs,eco_bench_eco2_rtl,$(ECO_SOURCES)/tests/cases/,pairs resets,directed)
+	$(call eco2_cross_runs,eco2_bench_eco2_rtl,$(ECO2_SOURCES)/tests/cases/,directed pairs resets,)
+	$(call eco2_cross_runs,eco2_bench_eco_rtl,$(ECO2_SOURCES)/tests/cases/,,directed resets)
