@@ -5,6 +5,10 @@
 .DELETE_ON_ERROR:
 
 BUILD := build
+
+# Sources take back the dates of their content, so that a kept build/ is
+# rebuilt only where content changed.
+CONTENT_DATES := $(shell python3 scripts/content_dates.py --record $(BUILD)/content_dates.json 1>&2)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 
 # sector partition
@@ -66,6 +70,27 @@ $(ECO_STAMP): $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard model/*.py) tb/tb_m
 .PHONY: eco-sources
 eco-sources: $(ECO_STAMP)
 
+# Release 1.1: a survivor with station pattern 0000 gives no result. Its
+# patches apply on top of the rank ECO's, to a copy of those sources.
+ECO2_SOURCES := $(BUILD)/eco2/src
+ECO2_PATCHES := $(sort $(wildcard eco/empty_pattern/*.patch))
+ECO2_STAMP := $(ECO2_SOURCES)/patched
+ECO2_SECTOR_RTL := $(patsubst $(ECO_SOURCES)/%,$(ECO2_SOURCES)/%,$(ECO_SECTOR_RTL))
+ECO2_TOP_RTL := $(patsubst $(ECO_SOURCES)/%,$(ECO2_SOURCES)/%,$(ECO_TOP_RTL))
+
+$(ECO2_STAMP): $(ECO2_PATCHES) $(ECO_STAMP)
+	rm -rf $(ECO2_SOURCES)
+	mkdir -p $(ECO2_SOURCES)/tests
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/model $(ECO_SOURCES)/tb $(ECO2_SOURCES)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO2_SOURCES) < $$patch || exit 1; \
+	done
+	python3 $(ECO2_SOURCES)/model/gen_cases.py --out $(ECO2_SOURCES)/tests/cases
+	touch $@
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_STAMP)
+
 include tools/tools.mk
 include flow/mor_top/rules.mk
 include tools/top.mk
@@ -73,6 +98,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_top.mk
 include tools/eco_bench.mk
+include tools/eco2.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
@@ -171,6 +197,7 @@ CHECK_TOP_RESULTS := $(BUILD)/mor_top/flow/results/sky130hd/mor_top/base
 CHECK_LEF_FILES := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
 include tools/checks.mk
+include tools/margins.mk
 
 # The checks read other steps' outputs and never rebuild them, so that a
 # check cannot start a layout run. A missing input fails the check.
