@@ -226,6 +226,31 @@ are not duplicates, so both survive. Before the ECO slot 0 keeps bit 0 and
 both patterns are 1111. After it slot 1 keeps bit 0 and slot 0 has pattern
 1110.
 
+Release 1.1 changes rule 7 as follows, and every other rule of the rank
+ECO stays. It is carried by the release 1.1 patches of the RTL and the
+testbench; the layout of release 1.0 does not have it (see the plan,
+section on release 1.1).
+
+7. The station pattern of a survivor has bit s set when ``final(a)`` has a
+   hit in layer 2s or 2s+1. A survivor whose pattern is 0000 gives no
+   result. Its lane is zero and not valid, exactly as a lane without a
+   survivor, so its table is not read and the sort does not see it. A
+   survivor with one station or more keeps its place even when it has
+   fewer than MIN_STATIONS stations.
+
+Such a survivor still removes its duplicates of lower rank by rule 5 and
+keeps its hits from lower survivors by rule 6. For example, with
+DUP_FRACTION 16 and MIN_STATIONS 2, slot 0 has quality 6 and hits at bits
+0, 10, 20 and 30, slot 1 has quality 5 and hits at bits 5, 15, 25 and 35,
+and slot 2 has quality 4 and hits at bits 0, 10, 25 and 35. Slot 2 shares
+two hits with each of the others, which is not enough for a duplicate at
+F = 16, so all three survive. Slots 0 and 1 outrank slot 2 and hold all
+of its hits between them, so slot 2 is left with no hit and pattern 0000. Before
+release 1.1 it takes a result place with table index 0000 in its pattern
+bits. From release 1.1 its lane is zero. The highest-ranked survivor of a
+sector keeps every hit, so a sector with a survivor always gives at least
+one result.
+
 Empty slots never survive, never remove another slot and never take hits
 from one.
 

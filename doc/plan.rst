@@ -456,3 +456,101 @@ shift through every chain, the four-state run, flat timing across both
 levels at ss and ff in both modes, and the targets that the sign-off
 command does not measure. The hand-off carries the timing and IR reports
 of both levels before and after the ECO.
+
+Release 1.1: survivors without stations
+---------------------------------------
+
+Release 1.1 changes rule 7 of the interface specification: a survivor whose
+station pattern is 0000 gives no result. The base layers of the rank ECO's
+partition are taken as being in manufacture, so the change was planned in
+metal only, on the spare gates, with every cell, fill included, left where
+it is. It was not made, because the spares lie too far from the registers
+that the change reads (see the run ``mor_sector_eco2``). The patches stand
+in ``eco/empty_pattern/`` for a later base-layer revision.
+
+Where the change sits
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes of cycles 7 and 8 (``mor_sector_lanes``) show slot j on beat 0
+and slot j+4 on beat 1, and zero a lane whose slot did not survive. The
+change gives each slot a result bit, ``survive & (pattern != 0)``, that
+takes the place of ``survive`` there. Reassignment, the survivor chain and
+every register stay as they are, so latency (16 cycles) and throughput (one
+crossing every two cycles) do not change.
+
+In the routed netlist the survivor bits are the outputs of the eight
+``c6_survive`` registers, and the station bits those of the 32
+``c6_pattern`` registers. Each survivor net has one or two functional loads
+(the lane's ``a22oi`` and, for slots 4 to 7, one gate of the beat-1 index
+logic) and one scan load. The ECO moves the functional loads to a new net
+driven by the result gate, and leaves the register output on its scan load,
+so shift is not touched. The scan flip-flops are ``sdfxtp_1``.
+
+Gates
+~~~~~
+
+Each slot needs an OR of four station bits and an AND with the survivor
+bit, which is four two-input gates of the spare kinds. There are several
+forms: an ``or2`` of one pair of stations, a ``nor2`` of the other and a
+``mux2`` that selects the survivor bit or its AND with the first pair; or
+two NORs, a ``nand2`` and an ``and2``; or two NORs, an ``inv`` of the
+survivor bit and an ``a21oi``. An ``a21oi`` with A1 and A2 on one net
+serves as a NOR, and a ``mux2`` whose select also drives A1 serves as an
+OR. The eight slots need 32 gates, and the partition has 92 free ones
+(the rank ECO used two inverters and two NORs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - x (um)
+     - y (um)
+   * - 0 to 5
+     - 58, 175, 295, 410, 524, 637
+     - about 92
+   * - 6 to 11
+     - 58, 172, 296, 418, 527, 637
+     - about 267
+
+Distances and budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The 40 registers sit at x = 495 to 570 um, and the station bits of one slot
+are spread in y by up to 250 um (slot 0 from 69 to 314 um). Only clusters 4
+and 10 lie within 120 um of most of them, and clusters 3, 5, 9 and 11 are
+another 100 um away.
+
+Timing is not the limit. The cycle-7 paths from ``c6_survive`` have +7.9 ns
+of setup slack at ss and those from ``c6_pattern`` +10.1 ns (flow
+extraction, rank ECO database). Four spare gates and up to 300 um of wire
+add about 2.5 ns at ss. At ff the added delay only lengthens the paths, and
+the hold of the scan path from each survivor register grows with its wire.
+
+The limit is the design's transition limit of 0.75 ns at ss. An
+``sdfxtp_1`` output passes it at about 48 fF, about 170 um of routed wire
+with its existing loads, and the spare gates' inverting outputs (``nor2``,
+``nand2``, ``a21oi``, ``inv``) reach about 140 um of half-perimeter. The
+choice of spares (``flow/mor_sector_eco2/assign.py``) therefore holds each
+net within its driver's reach and searches every assignment. Within reach,
+slots 0 and 4 can each be built in 6 ways and the others in 12 to 21, but
+they compete for the same gates of clusters 4 and 10, and at most three
+slots can be served at once.
+
+Flow
+~~~~
+
+The stage starts from the rank ECO's routed database. It lists the
+registers, their loads and the free spares, chooses the spares, wires them
+in by a map, destroys the wires of every net whose pins changed, and
+routes those nets again incrementally. Antenna violations stop the stage,
+since diodes would be new cells. The views, GDS, timing and sign-off would
+then follow as for the rank ECO, with a frozen table that keeps placement
+and base layers as well, and a goal of no added cell. The top would take
+the new views into the rank ECO's top with none of its own cells or wires
+changed.
+
+A first run chose spares for the least total wire without the reach
+limits. It routed with no violation, kept every base layer (the sign-off's
+frozen check passed) and met timing, but 14 nets broke the transition
+limit (44 pins, worst 0.946 ns at ss). The stage now stops at the choice of
+spares instead.

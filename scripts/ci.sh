@@ -38,6 +38,12 @@ step eco-bench-cross make eco-bench-cross
 step eco-sector-function signoff run signoff/mor_sector_eco.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector_eco"
 step eco-top-function signoff run signoff/mor_top_eco.toml --only lock,design,bench --out "$logs/signoff_mor_top_eco"
 
+# release 1.1: the patched sources, both testbenches crossed on both RTLs,
+# and the function of the release 1.1 partition
+step eco2-model bash -c "make eco2-sources && python3 -m unittest discover -s build/eco2/src/model"
+step eco2-bench-cross make eco2-bench-cross
+step eco2-sector-function signoff run signoff/mor_sector_eco2.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector_eco2"
+
 # partition flow through placement, its constraints, floorplan and proof
 step sector-place make sector-place sector-timing
 step constraints make constraints-check constraints-check-bad
