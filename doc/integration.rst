@@ -132,3 +132,121 @@ Timing at the ports
 Budgets count from the mean clock arrival at the block's registers. Each
 port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF in the
 block's constraints.
+
+SRAM timing margins
+-------------------
+
+The SRAM has a typical-corner Liberty model only (1.8 V, 25 C). At ss it is
+timed beside the ss_100C_1v60 cells and at ff beside the ff_n40C_1v95 cells,
+and the timer reads its tables at the model's own conditions with a scale
+factor of 1, so its delays and checks are typical figures at both corners.
+The constraints add 10% to the SRAM's own delays either way. Every figure
+below is therefore an estimate.
+
+The table gives each class of SRAM path on the worst path of that class over
+all eight SRAMs and both ports. The model's value is the arc of the typical
+model at that path's slew and load, and the limit is the value of the arc at
+which that path has zero slack. Setup is at ss and hold at ff, in the
+functional mode, from ``make sram-margins`` on the routed database of the
+rank ECO top with the parasitics that sign-off extracted for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Check
+     - Model (ns)
+     - Worst slack (ns)
+     - Limit (ns)
+   * - clock to ``dout0``, ``dout1`` (falling edge)
+     - setup at ss
+     - 0.379
+     - +3.073
+     - 3.174
+   * - ``addr0``, ``addr1``
+     - setup at ss
+     - 0.103
+     - +6.796
+     - 6.899
+   * - ``din0``
+     - setup at ss
+     - 0.103
+     - +5.446
+     - 5.549
+   * - ``web0``
+     - setup at ss
+     - 0.103
+     - +8.022
+     - 8.125
+   * - ``csb0``, ``csb1``
+     - setup at ss
+     - 0.103
+     - +6.951
+     - 7.054
+   * - ``addr0``, ``addr1``
+     - hold at ff
+     - -0.056
+     - +0.380
+     - 0.324
+   * - ``din0``
+     - hold at ff
+     - -0.056
+     - +0.450
+     - 0.394
+   * - ``web0``
+     - hold at ff
+     - -0.056
+     - +0.535
+     - 0.479
+   * - ``csb0``, ``csb1``
+     - hold at ff
+     - -0.056
+     - +0.512
+     - 0.456
+   * - clock to ``dout0``, ``dout1`` (falling edge)
+     - hold at ff
+     - 0.369
+     - +6.491
+     - none
+
+``wmask0`` is tied high on every SRAM and has no timing check. The read
+limit is the longest clock to ``dout`` of the model, and it already counts
+the 10% derate (0.417 ns as timed, 3.490 ns at the limit). A read launched
+on the falling edge holds at the capture register for any clock to ``dout``.
+
+To judge a real slow-corner model, we read its clock to ``dout`` at a clock
+slew of 0.13 ns and a load of 5 fF, and its setup times at a clock slew of
+0.21 ns, and compare them with the limits above (a fast-corner model's hold
+times at a clock slew of 0.09 ns go against the hold limits, the smallest
+being 0.324 ns). These clock slews lie beyond the 0.04 ns at which the
+typical tables end, so the values must come from the new model's own tables.
+If the new model is timed with the cells' 5% derate in place of the 10%, the
+read limit becomes (0.417 + 3.073) / 1.05 = 3.324 ns.
+
+Changes in metal
+----------------
+
+Each partition carries about 1% of its cells as spare gates in 12
+clusters (``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``xor2``,
+``a21oi``, ``mux2`` and a scan flip-flop each), about 115 um apart along
+the partition and 175 um across it. The
+top's own 14,585 cells carry none, so no later change to the gather, the
+sort, the lookups or the register port can be made in metal alone. The
+next base revision of the top should give it spares too: about 1% of its
+cells (some 150 gates and 16 flip-flops), of the partition's kinds plus a
+``buf_4`` in each cluster to drive the longer top wires, in clusters beside
+the lookup logic next to each pair of SRAMs, along the gather and sort in
+the east strip, and at the register port on the north edge.
+
+The spacing matters as much as the count. A scan flip-flop
+(``sdfxtp_1``) meets the design's 0.75 ns transition limit at ss with about
+170 um of wire, so a spare that serves a change must lie within about
+120 um of every register that the change reads. The partition's clusters
+did not meet that for release 1.1 (a survivor whose station pattern is
+0000 gives no result). Its 40 source registers lie between the two rows of
+clusters, and within reach at most three of the eight slots could be built
+at once (run ``mor_sector_eco2``). Release 1.1 therefore is not in the
+hand-off, and its patches wait for a base-layer revision of the partition.
+A revision should place clusters beside the output lanes of cycles 7 and 8
+as well as on the grid.
+

@@ -202,3 +202,15 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - as in the runs above, byte for byte
+   * - ``mor_sector_eco2``
+     - b0d95c5 (choice of spares without reach limits)
+     - ``mor_sector`` (release 1.1)
+     - spare gates wired into the rank ECO partition and routed; sign-off
+       checks with ``--only``: electrical fails (44 pins over 0.75 ns), the
+       choice with reach limits serves at most 3 of 8 slots; not made
+     - +0.522 (sign-off), +0.247 (flow's extraction)
+     - 0
+     - +0.080 (ff)
+     - none (incremental)
+     - 0
+     - 0 cells added, moved or resized; base layers unchanged

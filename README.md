@@ -55,6 +55,22 @@ through an SRAM is an estimate.
 | Size | about 14,000 cells a partition and for the top's own logic | 9,052 and 14,585 after synthesis | 9,367 a partition | `mor_sector_signoff_4`, `mor_top_signoff_5`, `mor_sector_eco_signoff_1` |
 | Power on the workload | | 79.0 mW (top with partitions and SRAMs) | 80.9 mW | same |
 
+## Release 1.1: not made
+
+Release 1.1 changes rule 7 of the resolver: a survivor whose station pattern
+is 0000 gives no result (`doc/interface.rst`). It was to be made in metal
+only, on the spare gates of the rank ECO's routed partition. Its RTL, model,
+vector and testbench patches stand in `eco/empty_pattern/`, pass the
+sign-off's function checks, and the rank ECO's and the release 1.1 testbench
+each fail on the other's RTL (`make eco2-bench-cross`). The layout was not
+made: a first run wired 32 spare gates in and routed cleanly with every base
+layer kept, but 14 nets from the `sdfxtp_1` registers to the far spare
+clusters broke the design's 0.75 ns transition limit (44 pins, worst
+0.946 ns at ss). With each net held within its driver's reach, at most
+three of the eight slots can be built from the spares at once (run
+`mor_sector_eco2`, `doc/plan.rst`). The change therefore needs a base-layer
+revision of the partition, and release 1.0 stays the released design.
+
 ## What is closed and what is open
 
 Closed:
@@ -75,9 +91,23 @@ Closed:
   both levels at ss and ff in both modes, and the targets that the sign-off
   command does not measure);
 - the hand-off views and reports of both levels before and after the ECO
-  (`make handoff`).
+  (`make handoff`);
+- the SRAM timing margins for a real slow-corner model of the macro
+  (`doc/integration.rst`, `make sram-margins`, estimates from the typical
+  model) and the comparison of the flow's and the sign-off's extraction on
+  the partition (`runs/flat_timing_extraction.rst`).
 
 Open, with nothing listed in `signoff/pending`:
+
+- release 1.1 is not made in layout (see above). Its stage stops at the
+  choice of spares, so it is not part of `make signoff`;
+- the top's own 14,585 cells carry no spare gates, so no later change to
+  the gather, the sort, the lookups or the register port can be made in
+  metal. `doc/integration.rst` gives the share, kinds and places that the
+  next base revision of the top should give them;
+- flat timing reads the flow's extraction, which is pessimistic against the
+  sign-off's by 0.14 to 0.30 ns on the partition's worst ten setup paths
+  (`runs/flat_timing_extraction.rst`);
 
 - metal fill and the density rules were not run; they are left to the chip
   (`doc/integration.rst`), and the top's DRC takes the partitions and SRAMs
@@ -97,7 +127,7 @@ Open, with nothing listed in `signoff/pending`:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file (frozen) |
-| `eco/` | the ECO's patches of the RTL, model, vector generator and testbench |
+| `eco/` | the ECO's patches of the RTL, model, vector generator and testbench, and those of release 1.1 in `eco/empty_pattern/` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and the generator of the bench's vectors |
 | `tests/cases/` | vectors and bad inputs written by the project |
@@ -114,8 +144,8 @@ Open, with nothing listed in `signoff/pending`:
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
-both levels and for the ECO, crosses the frozen and ECO testbenches on both
-RTLs, takes the partition through placement with its floorplan, constraint
+both levels and for the ECO and release 1.1, crosses the frozen, ECO and
+release 1.1 testbenches on their RTLs, takes the partition through placement with its floorplan, constraint
 and equivalence checks, runs early sign-off at both levels and compares the
 ECO's cones with the routed partition. It takes about fifteen minutes.
 
@@ -130,4 +160,6 @@ of both levels before and after the ECO in `build/handoff/`.
 The project needs the sign-off command `signoff`, the team's tools named in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA,
 KLayout, Verilator, `patch` and the sky130A PDK in `$PDK_ROOT`. `build/` holds
-every result and may be a link to a cache folder.
+every result and may be a link to a cache folder. make gives each tracked
+source the date at which its content last changed (`scripts/content_dates.py`),
+so a kept `build/` is rebuilt only where content changed.
