@@ -193,7 +193,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--survey", required=True)
     parser.add_argument("--map", required=True)
+    parser.add_argument("--reach", nargs=3, type=float, metavar=("REGISTER", "Y", "X"),
+                        help="longest half-perimeters in um, in place of the limits above")
     args = parser.parse_args()
+    if args.reach:
+        REACH.update(zip(("register", "Y", "X"), args.reach))
+    print(f"assign.py: reach {REACH['register']:.0f} um from a register, {REACH['Y']:.0f} um from an "
+          f"inverting spare output, {REACH['X']:.0f} um from a buffered one")
 
     slots, spares, pins = read_survey(args.survey)
     spares_by_kind = {}
