@@ -244,3 +244,86 @@ hand. Severities follow the tables above.
        synthesis with the frozen settings, and fill is removed first.
      - the ECO run's record of cells by class
      - 1,129 added against 1,200, 467 removed, 0 resized (``mor_sector_eco``)
+
+Release 1.1 review
+------------------
+
+The plan's section on release 1.1 was reviewed with only the requirements
+and that section at hand, after the first spare wiring had been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R11-1
+     - The change is not delivered, so a survivor emptied by rule 6 (the
+       DUP_FRACTION 16 example) still takes a result place in all four
+       placements, and the section gave no source for the rule that base
+       layers may not change.
+     - serious
+     - The section states that the release is defined as a change to a
+       block in manufacture, in metal and via masks only. A placement ECO
+       that adds cells would be a base-layer revision, for which the
+       patches stand ready.
+     - the release 1.1 stage (``mor_sector_eco2``)
+     - open, not made in metal
+   * - R11-2
+     - "At most three slots" had no support in the section: no inventory,
+       no reach for buffered outputs, two attempts only, and spares as
+       buffers not tried.
+     - moderate
+     - The section gives the inventory, the reach of each output kind and
+       the forms. A third attempt raised every reach to 170, 160 and 280 um
+       and serves four slots. Buffers cannot widen a register's reach.
+     - ``assign.py`` with default and raised reach
+     - three attempts, none serves eight slots (``mor_sector_eco2``)
+   * - R11-3
+     - The claim that shift is not touched ignored that all 40 register
+       nets are routed again, which changes their shift hold at ff and
+       their transition.
+     - moderate
+     - The scan load stays on the register output and no gate enters a
+       chain. The 40 nets are timed again in both modes.
+     - sign-off slack and electrical checks on the first run's database
+     - slack passed in both modes at both corners; transition failed
+       (``mor_sector_eco2``)
+   * - R11-4
+     - The first form named three gates and no mux pins; with A0 and A1
+       swapped, pattern 0000 still shows and pattern 0100 loses a muon.
+     - minor
+     - The section gives every form's gates and pins.
+     - equivalence of the spare netlist with the release 1.1 synthesis
+     - equiv passed on the first run (``mor_sector_eco2``)
+   * - R11-5
+     - The 2.5 ns delay rested on 300 um of wire, which the per-net reach
+       does not bound.
+     - minor
+     - The figure is restated from the per-net limits; more than 4.9 ns of
+       slack remains.
+     - sign-off setup at ss on the first run
+     - +0.522 ns overall, the changed paths far from it
+   * - R11-6
+     - No test was named, and a crossing with every survivor emptied was
+       not discussed.
+     - minor
+     - The section names the tests and shows that every survivor cannot be
+       emptied: the highest keeps all its hits and a zero bitmap is empty.
+     - release 1.1 directed cases ``empty_pattern_slot_*``,
+       ``one_station_kept_*``, ``empty_all_but_highest_f31``,
+       ``empty_removes_its_duplicate``, ``empty_sort_*``
+     - passes (``make eco2-bench-cross``)
+   * - R11-7
+     - "Base layers" was not defined, and every spare connection needs a
+       new mcon.
+     - minor
+     - The section lists the masks that may change: mcon, met1 to met4 and
+       via to via3.
+     - sign-off frozen check of placement and base layers
+     - passed on the first run (``mor_sector_eco2``)
+

@@ -461,12 +461,20 @@ Release 1.1: survivors without stations
 ---------------------------------------
 
 Release 1.1 changes rule 7 of the interface specification: a survivor whose
-station pattern is 0000 gives no result. The base layers of the rank ECO's
-partition are taken as being in manufacture, so the change was planned in
-metal only, on the spare gates, with every cell, fill included, left where
-it is. It was not made, because the spares lie too far from the registers
-that the change reads (see the run ``mor_sector_eco2``). The patches stand
-in ``eco/empty_pattern/`` for a later base-layer revision.
+station pattern is 0000 gives no result. The release is defined as a
+change to a block whose base layers are in manufacture, so it may change
+only metal and via masks (mcon, met1 to met4 and via to via3 in the
+partition). Every cell, fill included, stays where it is, and the logic
+comes from the spare gates that the partition carries. It was not made,
+because the spares lie too far from the registers that the change reads
+(run ``mor_sector_eco2``). The patches stand in ``eco/empty_pattern/`` for
+a base-layer revision.
+
+A sector with a survivor always gives a result under the new rule. Its
+highest-ranked survivor is outranked by none, so rule 6 takes none of its
+hits, and a slot whose bitmap is zero is empty and never survives. An
+emptied survivor still removes its lower duplicates by rule 5 and keeps its
+hits from lower survivors by rule 6.
 
 Where the change sits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -483,21 +491,46 @@ In the routed netlist the survivor bits are the outputs of the eight
 ``c6_pattern`` registers. Each survivor net has one or two functional loads
 (the lane's ``a22oi`` and, for slots 4 to 7, one gate of the beat-1 index
 logic) and one scan load. The ECO moves the functional loads to a new net
-driven by the result gate, and leaves the register output on its scan load,
-so shift is not touched. The scan flip-flops are ``sdfxtp_1``.
+driven by the result gate and leaves the register output on its scan load,
+so no gate enters a chain and the chain order stays. All 40 register nets
+are routed again, so their shift hold at ff and transition at ss are timed
+again on the new database. The scan flip-flops are ``sdfxtp_1``.
 
 Gates
 ~~~~~
 
-Each slot needs an OR of four station bits and an AND with the survivor
-bit, which is four two-input gates of the spare kinds. There are several
-forms: an ``or2`` of one pair of stations, a ``nor2`` of the other and a
-``mux2`` that selects the survivor bit or its AND with the first pair; or
-two NORs, a ``nand2`` and an ``and2``; or two NORs, an ``inv`` of the
-survivor bit and an ``a21oi``. An ``a21oi`` with A1 and A2 on one net
-serves as a NOR, and a ``mux2`` whose select also drives A1 serves as an
-OR. The eight slots need 32 gates, and the partition has 92 free ones
-(the rank ECO used two inverters and two NORs).
+Each slot needs an OR of its four station bits p0 to p3 and an AND with the
+survivor bit s. Every form takes four spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Gates and pins
+   * - OR and mux
+     - ``or2`` (p0, p1) gives c; ``nor2`` (p2, p3) gives n; ``and2`` (s, c)
+       gives g; ``mux2`` with S = n, A0 = s, A1 = g
+   * - two ORs and mux
+     - ``or2`` (p0, p1) gives c; ``or2`` (p2, p3) gives d; ``and2`` (s, d)
+       gives g; ``mux2`` with S = c, A0 = g, A1 = s
+   * - NOR and mux
+     - ``nor2`` (p0, p1) gives m; ``or2`` (p2, p3) gives d; ``and2`` (s, d)
+       gives g; ``mux2`` with S = m, A0 = s, A1 = g
+   * - NAND and AND
+     - ``nor2`` (p0, p1) and ``nor2`` (p2, p3); ``nand2`` of the two; ``and2``
+       with s
+   * - NAND and mux
+     - as above, with ``mux2`` S = s, A0 on the cluster's tie, A1 = the
+       ``nand2``
+   * - inverter and ``a21oi``
+     - ``nor2`` (p0, p1) and ``nor2`` (p2, p3) to A1 and A2, ``inv`` of s to
+       B1
+
+An ``a21oi`` with A1 and A2 on one net serves as a NOR, and a ``mux2``
+whose select also drives A1 serves as an OR, so the pairs of station bits
+may also use those kinds. The eight slots need 32 gates. Each of the 12
+clusters holds one gate of each kind, and the rank ECO used the ``inv`` and
+``nor2`` of clusters 0 and 6, so 92 are free.
 
 .. list-table::
    :header-rows: 1
@@ -518,23 +551,29 @@ Distances and budgets
 The 40 registers sit at x = 495 to 570 um, and the station bits of one slot
 are spread in y by up to 250 um (slot 0 from 69 to 314 um). Only clusters 4
 and 10 lie within 120 um of most of them, and clusters 3, 5, 9 and 11 are
-another 100 um away.
+another 100 um away. Clusters 4 and 10 are 178 um apart.
 
 Timing is not the limit. The cycle-7 paths from ``c6_survive`` have +7.9 ns
 of setup slack at ss and those from ``c6_pattern`` +10.1 ns (flow
-extraction, rank ECO database). Four spare gates and up to 300 um of wire
-add about 2.5 ns at ss. At ff the added delay only lengthens the paths, and
-the hold of the scan path from each survivor register grows with its wire.
+extraction, rank ECO database). Within the reach below, a new path runs
+through at most four spare gates and four nets, which adds less than 3 ns
+at ss, so the slack stays above 4.9 ns. At ff the new functional paths are
+only longer.
 
 The limit is the design's transition limit of 0.75 ns at ss. An
 ``sdfxtp_1`` output passes it at about 48 fF, about 170 um of routed wire
-with its existing loads, and the spare gates' inverting outputs (``nor2``,
-``nand2``, ``a21oi``, ``inv``) reach about 140 um of half-perimeter. The
-choice of spares (``flow/mor_sector_eco2/assign.py``) therefore holds each
-net within its driver's reach and searches every assignment. Within reach,
-slots 0 and 4 can each be built in 6 ways and the others in 12 to 21, but
-they compete for the same gates of clusters 4 and 10, and at most three
-slots can be served at once.
+with its existing loads. We hold each net's half-perimeter within its
+driver's reach: 150 um from a register, 140 um from a spare's inverting
+output (``nor2``, ``nand2``, ``a21oi``, ``inv``) and 250 um from a buffered
+one (``or2``, ``and2``, ``mux2``). The choice of spares
+(``flow/mor_sector_eco2/assign.py``) searches every assignment within
+those limits. Slots 0 and 4 can each be built in only 6 ways, because their
+bits span both rows of clusters, and the slots compete for the gates of
+clusters 4 and 10. At most three slots can be served at once, and four
+with every reach raised to 170, 160 and 280 um, where the sign-off already
+reads more than 0.75 ns on such register nets. Spares used as buffers would
+not help, since a buffer of a register net must itself sit within the
+register's reach and takes a gate there.
 
 Flow
 ~~~~
@@ -551,6 +590,18 @@ changed.
 
 A first run chose spares for the least total wire without the reach
 limits. It routed with no violation, kept every base layer (the sign-off's
-frozen check passed) and met timing, but 14 nets broke the transition
-limit (44 pins, worst 0.946 ns at ss). The stage now stops at the choice of
-spares instead.
+frozen check passed) and met timing in both modes at both corners, but 14
+nets broke the transition limit (44 pins, worst 0.946 ns at ss). The stage
+now stops at the choice of spares instead.
+
+Tests
+~~~~~
+
+The release 1.1 testbench adds directed cases with a survivor left at 0000
+on each lane on each beat, a survivor with one station kept at MIN_STATIONS
+2 and 4, crossings in which every survivor but the highest is emptied, an
+emptied survivor that removes its duplicate, and sorts in which an emptied
+survivor would otherwise push the eighth muon out. The reset runs start
+with crossings that empty a survivor on every link. The rank ECO's
+testbench fails on the release 1.1 RTL and the reverse
+(``make eco2-bench-cross``).

@@ -152,7 +152,7 @@ net within its driver's reach (150 um of half-perimeter for a register,
 140 um for a spare's inverting output, 250 um for a buffered one) and
 searches every assignment. It also builds ORs from a ``mux2`` whose select
 drives A1, to widen the choice. ``make eco2-sector-map`` on the same
-database stops there::
+database stops there (the reach line of its output is left out)::
 
     assign.py: slot 0 can be built in 6 ways within reach
     assign.py: slot 1 can be built in 12 ways within reach
@@ -165,8 +165,11 @@ database stops there::
     assign.py: at most 3 slots can be served at once, for example slots 1 2 5
     assign.py: the free spares within reach do not serve all eight slots
 
-An exhaustive search with the reach raised to 170, 160 and 280 um, already
-beyond the limit, found no choice either. The change is not made by adding
+A third attempt raised every reach to 170, 160 and 280 um (``assign.py
+--reach 170 160 280``), where the sign-off already reads more than 0.75 ns
+on such register nets (``c6_pattern[11]``, 210 um routed, 0.765 ns). It
+serves at most four slots (0, 1, 3 and 7). Spares used as buffers cannot
+widen a register's reach, since the buffer must sit within it. The change is not made by adding
 cells under the name of a metal-only ECO. It needs a base-layer revision of
 the partition, for which the RTL, model, vector and testbench patches stand
 ready in ``eco/empty_pattern/``.
