@@ -99,6 +99,7 @@ include tools/eco.mk
 include tools/eco_top.mk
 include tools/eco_bench.mk
 include tools/eco2.mk
+include flow/mask_list.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)

@@ -250,3 +250,10 @@ hand-off, and its patches wait for a base-layer revision of the partition.
 A revision should place clusters beside the output lanes of cycles 7 and 8
 as well as on the grid.
 
+The mask list of a metal change comes from a layer-by-layer XOR of the two
+GDS files of a level (``make mask-list``, ``scripts/gds_layers_diff.py``),
+which fails when any base layer (diffusion, tap, wells, implants, poly,
+licon1 or li1) differs. The first, unreleased wiring of release 1.1 changed
+mcon, met1 to met4 and via to via3 only (run ``mor_sector_eco2``). On the
+top, the comparison takes about six minutes.
+

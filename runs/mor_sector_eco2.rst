@@ -80,7 +80,26 @@ The sign-off (``--only``, not a whole run) on that database gave::
     figures: setup_slack_ns=0.52185 hold_slack_ns=0.079569
 
 The frozen check kept ports, pins, pin order, outline, clock tree,
-placement and base layers, so the run was a true metal-only change. Timing
+placement and base layers, so the run was a true metal-only change. The
+layer-by-layer comparison of its GDS with the rank ECO's
+(``scripts/gds_layers_diff.py``) agrees::
+
+    layer    name                  class           xor_um2  polygons
+    67/20    li1.drawing           base             0.0000         0
+    67/44    mcon.drawing          metal            6.9139       250
+    68/20    met1.drawing          metal          381.1491       661
+    68/44    via.drawing           metal           19.2990       861
+    69/20    met2.drawing          metal          538.1016       742
+    69/44    via2.drawing          metal           20.8400       521
+    70/20    met3.drawing          metal          884.5710       438
+    70/44    via3.drawing          metal           10.8800       272
+    71/20    met4.drawing          metal          713.0507       132
+    labels changed: none
+    changed: 67/44 mcon.drawing (metal), 68/20 met1.drawing (metal), ...; base layers changed: no
+
+Every other layer, diff, poly, licon1, li1 and the implants included, shows
+no difference, so the mask list of that run would have been mcon, met1 to
+met4 and via to via3. Timing
 was never close: setup at ss went from +0.525 to +0.522 ns on the rank path,
 which the change does not touch, and hold at ff from +0.080 to +0.080 ns.
 

@@ -48,6 +48,7 @@ step eco2-sector-function signoff run signoff/mor_sector_eco2.toml --only lock,d
 step sector-place make sector-place sector-timing
 step constraints make constraints-check constraints-check-bad
 step floorplan make floorplan-check floorplan-check-bad
+step mask-list make mask-list-check-bad
 step sector-equivalence make sector-equiv
 
 # early sign-off of both levels
