@@ -1,6 +1,6 @@
 # Release 1.1 ECO of the sector partition: spare gates wired in by the map,
 # then the changed nets routed again. No cell is added, moved or resized,
-# and fill stays, so only metal and via layers change.
+# and fill stays, so only metal and via masks change.
 
 source $::env(MOR_ROOT)/flow/mor_sector_eco/common.tcl
 
@@ -40,6 +40,16 @@ while {[gets $in line] >= 0} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "edit.tcl: [lindex $words 2] has no pin $pin" }
         if {$reference eq "low"} continue
+        if {$reference eq "high"} {
+          # the high output of the gate's own cluster tie
+          regexp {^spare_(\d+)_} [lindex $words 2] -> cluster
+          set tie [$block findInst spare_${cluster}_tie]
+          set high [$tie findITerm HI]
+          if {[$high getNet] eq "NULL"} { $high connect [odb::dbNet_create $block spare_${cluster}_high] }
+          $iterm disconnect
+          $iterm connect [$high getNet]
+          continue
+        }
         set old [$iterm getNet]
         if {$old ne "NULL" && ![string match spare_*_low [$old getName]]} {
           error "edit.tcl: [lindex $words 2]/$pin is in use on [$old getName]"
@@ -56,7 +66,7 @@ while {[gets $in line] >= 0} {
       $iterm disconnect
       $iterm connect [map_net $to]
     }
-    slot - \# {}
+    lane - \# {}
     default { error "edit.tcl: a line of the map is not read: $line" }
   }
 }

@@ -1,6 +1,6 @@
-# Release 1.1 ECO of the sector partition: the registers that the change
-# reads, the loads that it takes over and the free spare gates, with their
-# places, for the choice of spares
+# Release 1.1 ECO of the sector partition: for each output lane, the gates
+# that form its station bits, the select nets that its other bits take
+# from the survivor logic, and the free spare gates, with their places
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -20,36 +20,137 @@ proc register {name} {
   return $inst
 }
 
-# every pin of a net but its driver, as name and place
-proc net_loads {net driver} {
-  set loads {}
+proc driver {net} {
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    set inst [$iterm getInst]
-    lappend loads [list [$inst getName] [[$iterm getMTerm] getName] [centre $inst]]
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return $loads
+  error "survey.tcl: net [$net getName] has no driver"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc single_input {inst} {
+  return [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc inverting {inst} {
+  return [regexp {__(inv|clkinv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# What a net's loads reach through buffers and inverters: "pattern" when a
+# station-bit gate of the lane is among them, "data" when only other lane
+# bits are.
+proc reach {net} {
+  global station_gates data_gates
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $station_gates [$inst getName]]} {
+      dict set found pattern 1
+    } elseif {[dict exists $data_gates [$inst getName]]} {
+      dict set found data 1
+    } elseif {[single_input $inst] && [output_net $inst] ne "NULL"} {
+      foreach kind [reach [output_net $inst]] { dict set found $kind 1 }
+    }
+  }
+  return [dict keys $found]
+}
+
+# The loads of a net that feed only other lane bits are moved to the net
+# anded with the lane's station bits. A buffer moves with its tree, but the
+# AND must not sit ahead of an inverter, so below an inverter the cut moves
+# on to the inverter's output.
+proc cuts {net} {
+  global station_gates data_gates out
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $station_gates [$inst getName]]} continue
+    if {[dict exists $data_gates [$inst getName]]} {
+      lappend moved [list [$inst getName] $pin [centre $inst]]
+      continue
+    }
+    if {![single_input $inst] || [output_net $inst] eq "NULL"} continue
+    set below [reach [output_net $inst]]
+    if {"pattern" in $below} {
+      cuts [output_net $inst]
+    } elseif {"data" in $below} {
+      if {[inverting $inst]} {
+        cuts [output_net $inst]
+      } else {
+        lappend moved [list [$inst getName] $pin [centre $inst]]
+      }
+    }
+  }
+  if {[llength $moved]} {
+    puts $out "cut $::lane {[$net getName]} [centre [[driver $net] getInst]]"
+    foreach load $moved {
+      lassign $load name pin place
+      puts $out "move $::lane {$name} $pin {[$net getName]} $place"
+    }
+  }
 }
 
 set out [open $::env(ECO_SURVEY) w]
-for {set slot 0} {$slot < 8} {incr slot} {
-  set flop [register "c6_survive\[$slot\]"]
-  set q [$flop findITerm Q]
-  set net [$q getNet]
-  puts $out "survive $slot {[$flop getName]} {[$net getName]} [centre $flop]"
-  foreach load [net_loads $net $q] {
-    lassign $load name pin place
-    set kind [expr {$pin eq "SCD" ? "scan" : "load"}]
-    puts $out "$kind $slot {$name} $pin $place"
-  }
+for {set lane 0} {$lane < 4} {incr lane} {
+  # station bits 9:6 of the lane's index, and its other 24 bits
+  set station_gates {}
   for {set station 0} {$station < 4} {incr station} {
-    set flop [register "c6_pattern\[[expr {4 * $slot + $station}]\]"]
-    set q [$flop findITerm Q]
-    set net [$q getNet]
-    puts $out "pattern $slot $station {[$flop getName]} {[$net getName]} [centre $flop]"
-    foreach load [net_loads $net $q] {
-      lassign $load name pin place
-      puts $out "pin {[$net getName]} {$name} $pin $place"
+    set flop [register "out_index\[[expr {10 * $lane + 6 + $station}]\]"]
+    set net [[$flop findITerm D] getNet]
+    set gate [[driver $net] getInst]
+    dict set station_gates [$gate getName] 1
+    puts $out "station $lane $station {[$gate getName]} {[$net getName]} [centre $gate]"
+    puts $out "pin {[$net getName]} {[$flop getName]} D [centre $flop]"
+  }
+  set data_gates {}
+  set bits {}
+  for {set bit 0} {$bit < 6} {incr bit} { lappend bits "out_index\[[expr {10 * $lane + $bit}]\]" }
+  for {set bit 0} {$bit < 17} {incr bit} { lappend bits "out_info\[[expr {17 * $lane + $bit}]\]" }
+  foreach name $bits {
+    set gate [[driver [[[register $name] findITerm D] getNet]] getInst]
+    if {[dict exists $station_gates [$gate getName]]} { error "survey.tcl: $name shares a gate with a station bit" }
+    dict set data_gates [$gate getName] 1
+  }
+
+  # valid bit
+  set flop [register "out_valid\[$lane\]"]
+  puts $out "valid $lane {[$flop getName]} {[[[$flop findITerm D] getNet] getName]} [centre $flop]"
+
+  # The select nets: inputs of the lane's gates that no register drives,
+  # followed up through buffers and inverters to the logic that forms them.
+  set roots {}
+  foreach name [concat [dict keys $station_gates] [dict keys $data_gates]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set source [[driver $net] getInst]
+      if {[[$source getMaster] isSequential]} continue
+      while {[single_input $source]} {
+        set net [[lindex [lsearch -all -inline -not [$source getITerms] NULL] 0] getNet]
+        foreach input [$source getITerms] { if {[$input isInputSignal]} { set net [$input getNet] } }
+        set source [[driver $net] getInst]
+        if {[[$source getMaster] isSequential]} break
+      }
+      dict set roots [$net getName] 1
+    }
+  }
+  foreach name [dict keys $roots] {
+    set net [$block findNet $name]
+    if {"data" ni [reach $net]} continue
+    if {"pattern" in [reach $net]} {
+      cuts $net
+    } else {
+      error "survey.tcl: select net $name of lane $lane feeds no station bit; its AND has no place"
     }
   }
 }
