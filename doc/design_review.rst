@@ -281,8 +281,10 @@ and that section at hand, after the first spare wiring had been run.
      - The section gives the inventory, the reach of each output kind and
        the forms. A third attempt raised every reach to 170, 160 and 280 um
        and serves four slots. Buffers cannot widen a register's reach.
-     - ``assign.py`` with default and raised reach
-     - three attempts, none serves eight slots (``mor_sector_eco2``)
+     - ``assign.py`` with default and raised reach, and a fourth attempt
+       that gates the selects of each lane
+     - four attempts, none serves the whole change within the limit
+       (``mor_sector_eco2``)
    * - R11-3
      - The claim that shift is not touched ignored that all 40 register
        nets are routed again, which changes their shift hold at ff and

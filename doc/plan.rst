@@ -482,7 +482,8 @@ Where the change sits
 The lanes of cycles 7 and 8 (``mor_sector_lanes``) show slot j on beat 0
 and slot j+4 on beat 1, and zero a lane whose slot did not survive. The
 change gives each slot a result bit, ``survive & (pattern != 0)``, that
-takes the place of ``survive`` there. Reassignment, the survivor chain and
+takes the place of ``survive`` there. In the netlist this can be built at
+the registers, per slot, or at the lanes, per lane (below). Reassignment, the survivor chain and
 every register stay as they are, so latency (16 cycles) and throughput (one
 crossing every two cycles) do not change.
 
@@ -575,12 +576,47 @@ reads more than 0.75 ns on such register nets. Spares used as buffers would
 not help, since a buffer of a register net must itself sit within the
 register's reach and takes a gate there.
 
+Gating at the lanes
+~~~~~~~~~~~~~~~~~~~
+
+The netlist offers a second place. Each lane's index bits 9:6 are the
+station bits of the survivor it shows, already zero when it shows none, so
+their OR is the lane's new valid bit, from four gates (``a22o_1``) rather
+than five registers. The lane's other 23 bits and its valid bit take their
+selects from survivor logic that the station-bit gates share. At each
+point where a select net feeds only the other bits (two to three a lane,
+found from the netlist by ``survey.tcl``), those loads move to the select
+anded with the OR. A lane then needs three gates for the OR (as a balanced
+tree or a chain, with a NAND of two inverted bits as a further OR), an
+inverter for the valid bit when the OR comes out inverted, and an AND (or a
+NAND and an inverter) at each cut, 5 to 9 gates a lane. Since the loads
+that a select drives are many, each AND output is judged by its estimated
+load against the driver's limit at ss, and a cut may be split over two
+ANDs.
+
+A run of this form with half-perimeter limits only used 29 spares from
+clusters 3, 4, 5, 10 and 11, routed with no violation, kept every base
+layer and met timing (+0.250 ns setup at ss and +0.073 ns hold at ff by the
+flow's extraction). Two select nets broke the transition limit (26 pins,
+worst 1.187 ns at ss by the sign-off): an ``xor2_1`` used as an inverter
+for eight loads, and an ``and2_2`` for sixteen. The sign-off's equivalence
+check also failed on 112 lane registers. The synthesized beat-0 select is
+``first & (first & s[j] | second & s[j+4])``, so when both beat strobes are
+high, a state that the pipeline never reaches but that a register-by-
+register proof covers, the OR of the station bits follows slot j while the
+release 1.1 RTL shows slot j+4's result. Matching it would need RTL written
+for that state. With the load of every select net held within its
+driver's limit, the choice serves at most three of the four lanes, among
+the 1,500 cheapest OR trees of each lane and the ten cheapest ANDs of each
+cut, because lanes 2 and 3 both need most of the AND-capable gates of
+clusters 4 and 5.
+
 Flow
 ~~~~
 
-The stage starts from the rank ECO's routed database. It lists the
-registers, their loads and the free spares, chooses the spares, wires them
-in by a map, destroys the wires of every net whose pins changed, and
+The stage starts from the rank ECO's routed database. It lists each
+lane's station-bit gates, its select cuts and the free spares, chooses the
+spares, wires them in by a map, destroys the wires of every net whose pins changed, and
 routes those nets again incrementally. Antenna violations stop the stage,
 since diodes would be new cells. The views, GDS, timing and sign-off would
 then follow as for the rank ECO, with a frozen table that keeps placement
@@ -591,8 +627,10 @@ changed.
 A first run chose spares for the least total wire without the reach
 limits. It routed with no violation, kept every base layer (the sign-off's
 frozen check passed) and met timing in both modes at both corners, but 14
-nets broke the transition limit (44 pins, worst 0.946 ns at ss). The stage
-now stops at the choice of spares instead.
+nets broke the transition limit (44 pins, worst 0.946 ns at ss). Four
+attempts in all (two at the registers with the reach limits, two at the
+lanes) found no choice that serves the whole change within the limit, so
+the stage stops at the choice of spares.
 
 Tests
 ~~~~~

@@ -203,14 +203,27 @@ macro's typical-only model and are estimates. Each run's record is the
      - 0
      - as in the runs above, byte for byte
    * - ``mor_sector_eco2``
-     - b0d95c5 (choice of spares without reach limits)
+     - b0d95c5, d18f1f2 and the lane form (four attempts)
      - ``mor_sector`` (release 1.1)
-     - spare gates wired into the rank ECO partition and routed; sign-off
-       checks with ``--only``: electrical fails (44 pins over 0.75 ns), the
-       choice with reach limits serves at most 3 of 8 slots; not made
-     - +0.522 (sign-off), +0.247 (flow's extraction)
+     - spare gates wired into the rank ECO partition and routed twice, at
+       the registers and at the lanes; sign-off checks with ``--only``:
+       electrical fails (44 and 26 pins over 0.75 ns), equivalence fails at
+       the lanes; with the limits in the choice, at most 3 of 8 slots or 3
+       of 4 lanes; not made
+     - +0.522 (sign-off, registers), +0.250 (flow's extraction, lanes)
      - 0
-     - +0.080 (ff)
+     - +0.080 (ff, sign-off, registers), +0.073 (ff, flow, lanes)
      - none (incremental)
      - 0
      - 0 cells added, moved or resized; base layers unchanged
+   * - ``release_1_repeat``
+     - b1f7d19
+     - both levels, before and after the rank ECO
+     - ``make signoff`` from a clean clone: SIGNOFF PASS with the release
+       bars at all four configurations, every own check passes
+     - +0.947, +1.282, +0.525, +1.282
+     - 0
+     - +0.084, +0.095, +0.080, +0.095 (ff)
+     - none
+     - 0
+     - as in run ``release_1``

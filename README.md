@@ -23,7 +23,8 @@ duplicate rule inside the partition to quality, hit layers and the lower
 phi, on the routed partition, and all four placements took it without a
 change of the top's own cells. Both databases of both levels give SIGNOFF
 PASS with the release bars, and every project check passes, in one run of
-`make signoff` from a clean clone (run `release_1`, commit 1589a08).
+`make signoff` from a clean clone (run `release_1`, commit 1589a08, repeated
+with the same figures at commit b1f7d19 as run `release_1_repeat`).
 The RTL of the frozen design is frozen at commit 002c3ea; the ECO's changes
 stand as patches in `eco/`.
 
@@ -63,13 +64,18 @@ only, on the spare gates of the rank ECO's routed partition. Its RTL, model,
 vector and testbench patches stand in `eco/empty_pattern/`, pass the
 sign-off's function checks, and the rank ECO's and the release 1.1 testbench
 each fail on the other's RTL (`make eco2-bench-cross`). The layout was not
-made: a first run wired 32 spare gates in and routed cleanly with every base
-layer kept, but 14 nets from the `sdfxtp_1` registers to the far spare
-clusters broke the design's 0.75 ns transition limit (44 pins, worst
-0.946 ns at ss). With each net held within its driver's reach, at most
-three of the eight slots can be built from the spares at once (run
-`mor_sector_eco2`, `doc/plan.rst`). The change therefore needs a base-layer
-revision of the partition, and release 1.0 stays the released design.
+made. Four attempts were made, two of them routed: at the survivor and
+station registers (32 spares) and at the output lanes (29 spares). Both
+routed runs kept every base layer, changing only mcon, met1 to met4 and
+via to via3, and met timing, but nets from the `sdfxtp_1` registers to the
+far spare clusters, or select nets with many loads, broke the design's
+0.75 ns transition limit (44 and 26 pins, worst 0.946 and 1.187 ns at ss),
+and the lane form also failed equivalence in a state that the pipeline
+never reaches. With every net held within its driver's limit, at most
+three of the eight slots, or three of the four lanes, can be built from
+the spares at once (run `mor_sector_eco2`, `doc/plan.rst`). The change
+therefore needs a base-layer revision of the partition, and release 1.0
+stays the released design.
 
 ## What is closed and what is open
 
