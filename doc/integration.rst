@@ -245,7 +245,8 @@ The spacing matters as much as the count. A scan flip-flop
 did not meet that for release 1.1 (a survivor whose station pattern is
 0000 gives no result). Its 40 source registers lie between the two rows of
 clusters, and within reach at most three of the eight slots could be built
-at once (run ``mor_sector_eco2``). Release 1.1 therefore is not in the
+at once. Gating the output lanes instead needs fewer sources but more
+ANDs, and served at most three of the four lanes (run ``mor_sector_eco2``). Release 1.1 therefore is not in the
 hand-off, and its patches wait for a base-layer revision of the partition.
 A revision should place clusters beside the output lanes of cycles 7 and 8
 as well as on the grid.
