@@ -151,15 +151,20 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
 both levels and for the ECO and release 1.1, crosses the frozen, ECO and
-release 1.1 testbenches on their RTLs, takes the partition through placement with its floorplan, constraint
-and equivalence checks, runs early sign-off at both levels and compares the
-ECO's cones with the routed partition. It takes about fifteen minutes.
+release 1.1 testbenches on their RTLs, takes the partition through placement
+with its floorplan, constraint and equivalence checks, checks that the
+mask-list comparison fails on a changed poly shape, runs early sign-off at
+both levels and compares the ECO's cones with the routed partition. It takes
+about fifteen minutes (16.5 in a clean clone of the commit that follows
+run `release_1_repeat`).
 
 `make signoff` rebuilds both levels from the sources to GDS, the ECO
 included, runs the whole sign-off with the release bars on the four
 configurations (`mor_sector`, `mor_top`, `mor_sector_eco`, `mor_top_eco`)
-and the project's own checks on both databases (about 85
-minutes). `make handoff`, after it, collects the GDS, LEF, Liberty per
+and the project's own checks on both databases (about 85 to 90
+minutes). The release 1.1 stage (`make eco2-sector`) stops at its choice of
+spares and is not part of it. `make sram-margins` and `make
+extraction-compare` read the sign-off's parasitics, so they run after it. `make handoff`, after it, collects the GDS, LEF, Liberty per
 corner, netlist, SPEF per corner, SDC by mode and the timing and IR reports
 of both levels before and after the ECO in `build/handoff/`.
 
