@@ -155,8 +155,7 @@ release 1.1 testbenches on their RTLs, takes the partition through placement
 with its floorplan, constraint and equivalence checks, checks that the
 mask-list comparison fails on a changed poly shape, runs early sign-off at
 both levels and compares the ECO's cones with the routed partition. It takes
-about fifteen minutes (16.5 in a clean clone of the commit that follows
-run `release_1_repeat`).
+about fifteen minutes (16.5 minutes in a clean clone of commit cfccfbe).
 
 `make signoff` rebuilds both levels from the sources to GDS, the ECO
 included, runs the whole sign-off with the release bars on the four
