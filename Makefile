@@ -99,7 +99,9 @@ include tools/eco.mk
 include tools/eco_top.mk
 include tools/eco_bench.mk
 include tools/eco2.mk
+include tools/rev2.mk
 include flow/mask_list.mk
+include flow/spare_reach.mk
 
 .PHONY: top-synth sram-lib
 top-synth: $(TOP_NETLIST)
@@ -406,3 +408,19 @@ eco-flat-timing:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) flat-timing
 eco-targets-check:
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) targets-check
+
+# the same checks on the release 2.0 databases of both levels
+REV2_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev2 CHECK_TOP_RESULTS=$(REV2_TOP_RESULTS) \
+  CHECK_SECTOR_NETLIST=$(REV2_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV2_SECTOR_FINAL)/6_final_SPEED.spef \
+  TARGETS_SECTOR_DEF=$(REV2_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev2/report.json \
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev2/report.json
+
+.PHONY: rev2-scan-sim rev2-four-state rev2-flat-timing rev2-targets-check
+rev2-scan-sim:
+	$(MAKE) --no-print-directory $(REV2_CHECK_VARS) scan-sim
+rev2-four-state:
+	$(MAKE) --no-print-directory $(REV2_CHECK_VARS) four-state
+rev2-flat-timing:
+	$(MAKE) --no-print-directory $(REV2_CHECK_VARS) flat-timing
+rev2-targets-check:
+	$(MAKE) --no-print-directory $(REV2_CHECK_VARS) targets-check
