@@ -14,7 +14,7 @@ MASK_LIST_TILE ?= 1000
 # top cell.
 mask_list = mkdir -p $(MASK_LIST) && \
   ( klayout -zz -r scripts/gds_layers_diff.py -rd old=$(2) -rd new=$(3) -rd top=$(4) -rd out=$(MASK_LIST)/$(1).txt \
-      -rd tile=$(MASK_LIST_TILE) -rd threads=$(MASK_LIST_THREADS) > $(MASK_LIST)/$(1).log 2>&1; \
+      -rd tile=$(MASK_LIST_TILE) -rd threads=$(MASK_LIST_THREADS) $(5) > $(MASK_LIST)/$(1).log 2>&1; \
     status=$$?; grep -E "^(FAIL|changed:)" $(MASK_LIST)/$(1).log || tail -5 $(MASK_LIST)/$(1).log; exit $$status )
 
 # one comparison from the command line:
@@ -39,4 +39,16 @@ mask-list-check-bad:
 	grep -qx "labels changed: 68/5 met1.label" $(MASK_LIST_BAD)/report.txt
 	grep -qx "changed: 66/20 poly.drawing (base), 69/20 met2.drawing (metal); base layers changed: yes (66/20 poly.drawing)" \
 	  $(MASK_LIST_BAD)/report.txt
-	@echo "mask-list-check-bad: the comparison failed on the changed poly, as it must"
+	! klayout -zz -r scripts/gds_layers_diff.py -rd old=$(MASK_LIST_BAD)/old.gds -rd new=$(MASK_LIST_BAD)/old.gds \
+	  -rd top=pair_top -rd out=$(MASK_LIST_BAD)/same.txt -rd threads=2 -rd revision=base > $(MASK_LIST_BAD)/same.log 2>&1
+	grep -qx "revision: base layers; FAIL  no base layer changed" $(MASK_LIST_BAD)/same.txt
+	@echo "mask-list-check-bad: the comparison failed on the changed poly, and on no change for a base revision, as it must"
+
+# Release 2.0 is a base-layer revision of both levels: the list names every
+# mask that differs from the rank ECO of release 1.0.
+.PHONY: rev2-mask-list
+rev2-mask-list:
+	$(call need,$(ECO_SECTOR_FINAL)/6_final.gds $(REV2_SECTOR_FINAL)/6_final.gds $(TOP_ECO_RESULTS)/6_final.gds \
+	  $(REV2_TOP_RESULTS)/6_final.gds)
+	$(call mask_list,rev2_sector,$(ECO_SECTOR_FINAL)/6_final.gds,$(REV2_SECTOR_FINAL)/6_final.gds,mor_sector,-rd revision=base)
+	$(call mask_list,rev2_top,$(TOP_ECO_RESULTS)/6_final.gds,$(REV2_TOP_RESULTS)/6_final.gds,mor_top,-rd revision=base)

@@ -1,5 +1,6 @@
 # Layer-by-layer XOR of two GDS files, for the mask list of a metal ECO:
 # klayout -zz -r gds_layers_diff.py -rd old=A.gds -rd new=B.gds -rd top=CELL -rd out=REPORT [-rd tile=UM -rd threads=N]
+#   [-rd revision=base]
 
 import collections
 import os
@@ -9,7 +10,10 @@ import time
 import klayout.db as db
 
 # sky130 layers that occur in the GDS of both levels, named as in the PDK's
-# KLayout layer properties. A change on a base layer fails the comparison.
+# KLayout layer properties. A change on a base layer fails the comparison,
+# unless it is made for a base-layer revision (revision=base), where the
+# list names every changed mask and a comparison without any base change
+# fails instead.
 BASE = "base"
 METAL = "metal"
 OTHER = "other"
@@ -84,6 +88,7 @@ top_name = top  # noqa: F821
 report_path = out  # noqa: F821
 tile_um = float(globals().get("tile", "1000"))
 threads = int(globals().get("threads", str(os.cpu_count() or 1)))
+base_revision = globals().get("revision", "metal") == "base"
 
 start = time.time()
 
@@ -223,4 +228,7 @@ base_changed = [f"{key_of(pair)} {name}" for pair, name, kind in changed if kind
 listed = ", ".join(f"{key_of(pair)} {name} ({kind})" for pair, name, kind in changed)
 verdict = "yes (" + ", ".join(base_changed) + ")" if base_changed else "no"
 lines.append(f"changed: {listed or 'none'}; base layers changed: {verdict}")
+if base_revision:
+    lines.append("revision: base layers" + ("" if base_changed else "; FAIL  no base layer changed"))
+    finish(0 if base_changed else 1)
 finish(1 if base_changed else 0)
