@@ -48,3 +48,12 @@ spare-reach-before:
 	grep -qE "^mor_top: [0-9]+ flip-flops, 0 spare clusters, 0 qualifying$$" $(REACH_BEFORE)/mor_top.txt
 	grep -qE "^FAIL  mor_top: ([0-9]+) of \1 flip-flops out of reach$$" $(REACH_BEFORE)/mor_top.txt
 	@echo "spare-reach-before: the check failed on release 1.0, as it must"
+
+# The spare inventory of release 2.0 for the integration notes. The page is
+# committed with this generator.
+.PHONY: spare-inventory
+spare-inventory:
+	$(call need,$(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) $(REACH_TOP_DEF) $(REACH_TOP_SPEF) $(REACH_TOP_LEFS))
+	python3 scripts/spare_inventory.py --level mor_sector $(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) \
+	  --level mor_top $(REACH_TOP_DEF) $(REACH_TOP_SPEF) --liberty $(SLOW_LIB) \
+	  $(foreach lef,$(CHECK_LEF_FILES) $(REACH_TOP_LEFS),--lef $(lef)) --out doc/spare_inventory.rst

@@ -76,16 +76,17 @@ def window_free(free, columns, rows, column, row, span):
     return total
 
 
-def cover(flops, candidates, anchors):
+def cover(flops, candidates, anchors, have):
     """Fixed clusters at the anchors, then the candidate that serves the
-    most remaining need, until every flip-flop has two or none is left."""
+    most remaining need, until every flip-flop has two or none is left.
+    have counts the qualifying clusters that already serve each flip-flop."""
     bucket = 50.0
     buckets = {}
     for i, (_, fx, fy, _) in enumerate(flops):
         buckets.setdefault((int(fx // bucket), int(fy // bucket)), []).append(i)
     longest = max(reach for (_, _, _, reach) in flops)
     steps = int(longest // bucket) + 1
-    need = [2] * len(flops)
+    need = [max(0, 2 - count) for count in have]
     covers = []
     for cx, cy in candidates:
         bx, by = int(cx // bucket), int(cy // bucket)
@@ -150,6 +151,8 @@ def main():
     parser.add_argument("--anchor", action="append", default=[],
                         help="regular expression of flip-flop names that get a cluster at their centre")
     parser.add_argument("--prefix", default="spare2")
+    parser.add_argument("--existing", action="store_true",
+                        help="count the level's qualifying clusters, and split only registers they leave short")
     parser.add_argument("--halo", type=float, default=2.5)
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
@@ -174,15 +177,26 @@ def main():
 
     # A register left without two clusters by one round is split in the
     # next, and the cover is made again.
-    split_names = {flop.name for flop in level.flops if flop.reach_um < SPLIT_REACH_UM}
+    # In a top-up the clusters already in place count at their routed
+    # distance, within the same share of the reach as new ones, because
+    # the top-up's own routing moves the loads a little again.
+    qualifying = [cluster for cluster in level.clusters if cluster.qualifying] if args.existing else []
+
+    def served(flop, reach):
+        return sum(1 for cluster in qualifying if spare_reach.cluster_distance(flop, cluster) <= reach)
+
+    split_names = {flop.name for flop in level.flops
+                   if flop.reach_um < SPLIT_REACH_UM and served(flop, REACH_SHARE * flop.reach_um) < 2}
     for round_number in range(1, 4):
         flops = []
+        have = []
         for flop in level.flops:
             reach = flop.reach_um
             if flop.name in split_names:
                 reach = (flop.limit_ff - SPLIT_LOAD_FF - level.new_pin_ff) / spare_reach.FF_PER_UM
             flops.append((flop.name, flop.x, flop.y, REACH_SHARE * reach))
-        chosen, need = cover(flops, candidates, args.anchor)
+            have.append(served(flop, REACH_SHARE * reach))
+        chosen, need = cover(flops, candidates, args.anchor, have)
         unserved = [flops[i][0] for i in range(len(flops)) if need[i] > 0]
         print(f"plan.py: round {round_number}: {len(split_names)} load splits, {len(chosen)} clusters, "
               f"{len(unserved)} flip-flops without two")

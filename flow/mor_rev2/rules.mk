@@ -11,6 +11,11 @@ REV2_SECTOR_SPARES_TIMING := $(REV2_SECTOR)/spares/final_timing
 REV2_SECTOR_CONES := $(REV2_SECTOR)/cones
 REV2_SECTOR_FLOW := $(REV2_SECTOR)/flow
 REV2_SECTOR_STEPS := $(REV2_SECTOR_FLOW)/results/sky130hd/mor_sector/base
+REV2_SECTOR_RULE7_FINAL := $(REV2_SECTOR)/rule7/final
+REV2_SECTOR_RULE7_TIMING := $(REV2_SECTOR)/rule7/final_timing
+REV2_SECTOR_TOPUP_PLAN := $(REV2_SECTOR)/topup/plan.txt
+REV2_SECTOR_TOPUP_FLOW := $(REV2_SECTOR)/topup/flow
+REV2_SECTOR_TOPUP_STEPS := $(REV2_SECTOR_TOPUP_FLOW)/results/sky130hd/mor_sector/base
 REV2_SECTOR_FINAL := $(REV2_SECTOR)/final
 REV2_SECTOR_ROUTE_TIMING := $(REV2_SECTOR)/route_timing
 REV2_SECTOR_TIMING := $(REV2_SECTOR)/final_timing
@@ -49,6 +54,16 @@ $(REV2_TOP_PLAN): $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_REPORT) flow/mor_rev2
 	  $(addprefix --anchor ,$(REV2_TOP_ANCHORS)) --halo $(shell sed -n 's/^export MOR_MACRO_HALO = //p' flow/mor_top/config.mk) \
 	  --plan $@ | tee $(@D)/plan.log
 
+# Rule 7 loads some of the registers that it reads, so the partition's plan
+# is topped up on the database after it: the clusters in place count, and
+# only registers left short of reach are split or get a new cluster.
+$(REV2_SECTOR_TOPUP_PLAN): $(REV2_SECTOR_RULE7_FINAL)/6_final.def $(REV2_SECTOR_RULE7_TIMING)/summary.txt \
+    flow/mor_rev2/plan.py scripts/spare_reach.py
+	mkdir -p $(@D)
+	python3 flow/mor_rev2/plan.py --def $(REV2_SECTOR_RULE7_FINAL)/6_final.def \
+	  --spef $(REV2_SECTOR_RULE7_FINAL)/6_final_slow.spef --liberty $(SLOW_LIB) $(addprefix --lef ,$(REV2_LEFS)) \
+	  --existing --prefix spare3 --plan $@ | tee $(@D)/plan.log
+
 .PHONY: rev2-plans
 rev2-plans: $(REV2_SECTOR_PLAN) $(REV2_TOP_PLAN)
 
@@ -68,9 +83,25 @@ $(REV2_SECTOR_CONES)/patch.txt: $(ECO2_SECTOR_NETLIST) $(REV2_SECTOR_SPARES_FINA
 rev2-sector-cones: $(REV2_SECTOR_CONES)/patch.txt
 
 # Longest wire from a spare flop's clock pin to the nearest sink of a
-# last-level clock net: about the spacing of a leaf net's sinks
-REV2_CLOCK_STUB_UM := 30
+# last-level clock net, short enough that the clock edge at a spare stays
+# within the 150 ps limit at tt
+REV2_CLOCK_STUB_UM := 15
 
 # free-running clocks that spare flops may join
 REV2_SECTOR_CLOCKS := clk
 REV2_TOP_CLOCKS := clk cfg_clk
+
+# pictures of the spares of both levels
+rev2_picture = python3 flow/mor_rev2/spare_picture.py --def $(1) --spef $(2) --liberty $(SLOW_LIB) \
+  $(addprefix --lef ,$(REV2_LEFS) $(3)) --width $(4) --png $@
+
+runs/mor_sector_rev2_spares.png: $(REV2_SECTOR_FINAL)/6_final.def $(REV2_SECTOR_TIMING)/summary.txt \
+    flow/mor_rev2/spare_picture.py scripts/spare_reach.py
+	$(call rev2_picture,$<,$(REV2_SECTOR_FINAL)/6_final_slow.spef,,900)
+
+runs/mor_top_rev2_spares.png: $(REV2_TOP_RESULTS)/6_final.def $(REV2_TOP_TIMING)/summary.txt \
+    flow/mor_rev2/spare_picture.py scripts/spare_reach.py
+	$(call rev2_picture,$<,$(REV2_TOP_RESULTS)/6_final_slow.spef,$(TOP_SRAM_LEF) $(REV2_SECTOR_VIEWS)/mor_sector.lef,600)
+
+.PHONY: rev2-pictures
+rev2-pictures: runs/mor_sector_rev2_spares.png runs/mor_top_rev2_spares.png

@@ -44,9 +44,10 @@ proc distance {a b} {
 # Last-level nets of the free-running clock: nets whose every load is a
 # flip-flop's clock pin and that reach the clock port through buffers and
 # an even number of inverters. Each spare flop joins the one with the
-# nearest sink, so that a later change needs no clock wiring. A spare flop
-# farther than the stub limit from any such sink is left out, since its
-# wire would slow the net's other sinks and widen the skew.
+# nearest sink, so that a later change needs no clock wiring. A net takes
+# one spare flop at most, and a spare flop farther than the stub limit from
+# any free net's sink is left out, since its wire would slow the clock edge
+# at its own pin and at the net's other sinks.
 proc free_running_leaves {port} {
   set block [ord::get_db_block]
   set leaves {}
@@ -89,6 +90,7 @@ proc free_running_leaves {port} {
 set added {}
 set index 0
 foreach item $splits {
+  while {[$block findInst split_${index}_buffer] ne "NULL"} { incr index }
   lassign $item name master_name
   set flop [$block findInst $name]
   if {$flop eq "NULL"} { error "spares.tcl: split flop $name not found" }
@@ -182,10 +184,12 @@ foreach port $::env(REV2_CLOCK_PORTS) {
 set stub [expr {round($::env(REV2_CLOCK_STUB_UM) * $dbu)}]
 set longest 0
 set clocked 0
+set joined {}
 foreach inst $flops {
   set place [centre $inst]
   set nearest ""
   foreach leaf $leaves {
+    if {[dict exists $joined [[lindex $leaf 0] getName]]} continue
     foreach sink [lindex $leaf 1] {
       set gap [distance $place $sink]
       if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap [lindex $leaf 0]] }
@@ -199,6 +203,7 @@ foreach inst $flops {
   set clock [$inst findITerm CLK]
   $clock disconnect
   $clock connect [lindex $nearest 1]
+  dict set joined [[lindex $nearest 1] getName] 1
   set longest [expr {max($longest, [lindex $nearest 0])}]
   incr clocked
 }
