@@ -79,10 +79,36 @@ $(REV2_SECTOR_STEPS)/6_route.odb: $(REV2_SECTOR_STEPS)/5_repair.odb flow/mor_sec
 	$(call rev2_eco_step,route,ECO_DATABASE_IN=$(CURDIR)/$< ECO_FILL=$(CURDIR)/$(@D)/5_repair.fill \
 	  ECO_DATABASE=$(CURDIR)/$@)
 
-$(REV2_SECTOR_FINAL)/6_final.odb $(REV2_SECTOR_FINAL)/6_final.def $(REV2_SECTOR_FINAL)/6_final.v &: \
+$(REV2_SECTOR_RULE7_FINAL)/6_final.odb $(REV2_SECTOR_RULE7_FINAL)/6_final.def $(REV2_SECTOR_RULE7_FINAL)/6_final.v &: \
     $(REV2_SECTOR_STEPS)/6_route.odb flow/mor_sector_eco/final.tcl
+	mkdir -p $(REV2_SECTOR_RULE7_FINAL)
+	$(call rev2_eco_step,final,ECO_DATABASE_IN=$(CURDIR)/$< ECO_FINAL=$(CURDIR)/$(REV2_SECTOR_RULE7_FINAL))
+
+$(REV2_SECTOR_RULE7_TIMING)/summary.txt: $(REV2_SECTOR_RULE7_FINAL)/6_final.odb flow/mor_sector/report_stage.tcl \
+    constraints/mor_sector.func.sdc constraints/mor_sector.shift.sdc
+	$(call eco_timing,$<,$(@D))
+	for corner in slow typical fast; do cp $(@D)/$$corner.spef $(REV2_SECTOR_RULE7_FINAL)/6_final_$$corner.spef; done
+
+# partition, step 3: load splits and clusters for the registers that rule 7
+# left short of reach
+$(REV2_SECTOR_TOPUP_STEPS)/1_spares.odb: $(REV2_SECTOR_RULE7_FINAL)/6_final.odb $(REV2_SECTOR_TOPUP_PLAN) \
+    flow/mor_rev2/spares.tcl flow/mor_sector_eco/common.tcl
+	mkdir -p $(@D)
+	$(call rev2_step,mor_sector,$(REV2_SECTOR_TOPUP_FLOW),flow/mor_rev2/spares.tcl,\
+	  REV2_START=$(CURDIR)/$(REV2_SECTOR_RULE7_FINAL)/6_final.odb REV2_PLAN=$(CURDIR)/$(REV2_SECTOR_TOPUP_PLAN) \
+	  REV2_CLOCK_PORTS="$(REV2_SECTOR_CLOCKS)" REV2_CLOCK_STUB_UM=$(REV2_CLOCK_STUB_UM) \
+	  REV2_FILL=$(CURDIR)/$(@D)/1_spares.fill REV2_LIST=$(CURDIR)/$(@D)/1_spares.cells \
+	  REV2_NETS=$(CURDIR)/$(@D)/1_spares.nets REV2_DATABASE=$(CURDIR)/$@)
+
+$(REV2_SECTOR_TOPUP_STEPS)/2_route.odb: $(REV2_SECTOR_TOPUP_STEPS)/1_spares.odb flow/mor_rev2/route.tcl
+	$(call rev2_step,mor_sector,$(REV2_SECTOR_TOPUP_FLOW),flow/mor_rev2/route.tcl,\
+	  REV2_DATABASE_IN=$(CURDIR)/$< REV2_FILL=$(CURDIR)/$(@D)/1_spares.fill REV2_DATABASE=$(CURDIR)/$@)
+
+$(REV2_SECTOR_FINAL)/6_final.odb $(REV2_SECTOR_FINAL)/6_final.def $(REV2_SECTOR_FINAL)/6_final.v &: \
+    $(REV2_SECTOR_TOPUP_STEPS)/2_route.odb flow/mor_sector_eco/final.tcl
 	mkdir -p $(REV2_SECTOR_FINAL)
-	$(call rev2_eco_step,final,ECO_DATABASE_IN=$(CURDIR)/$< ECO_FINAL=$(CURDIR)/$(REV2_SECTOR_FINAL))
+	$(call rev2_step,mor_sector,$(REV2_SECTOR_TOPUP_FLOW),flow/mor_sector_eco/final.tcl,\
+	  ECO_DATABASE_IN=$(CURDIR)/$< ECO_FINAL=$(CURDIR)/$(REV2_SECTOR_FINAL))
 
 $(REV2_SECTOR_FINAL)/6_final.gds: $(REV2_SECTOR_FINAL)/6_final.def flow/common/gds_pins.py
 	$(call orfs,mor_sector) WORK_HOME=$(CURDIR)/$(REV2_SECTOR_FLOW) RESULTS_DIR=$(CURDIR)/$(REV2_SECTOR_FINAL) do-gds
