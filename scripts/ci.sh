@@ -44,6 +44,10 @@ step eco2-model bash -c "make eco2-sources && python3 -m unittest discover -s bu
 step eco2-bench-cross make eco2-bench-cross
 step eco2-sector-function signoff run signoff/mor_sector_eco2.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_sector_eco2"
 
+# release 2.0 carries the release 1.1 partition, so its top's function is
+# checked with the release 1.1 sources
+step rev2-top-function signoff run signoff/mor_top_rev2.toml --only lock,design,bench --out "$logs/signoff_mor_top_rev2"
+
 # partition flow through placement, its constraints, floorplan and proof
 step sector-place make sector-place sector-timing
 step constraints make constraints-check constraints-check-bad

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, the ECO included, runs the sign-off command on
-# each and the project's own checks, and ends with the count of steps passed
-# and failed.
+# Rebuilds both levels to GDS, the ECO and release 2.0 included, runs the
+# sign-off command on each and the project's own checks, and ends with the
+# count of steps passed and failed.
 set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_all
@@ -53,6 +53,20 @@ step eco-scan-shift make eco-scan-sim
 step eco-four-state make eco-four-state
 step eco-flat-timing make eco-flat-timing
 step eco-targets make eco-targets-check
+
+# Release 2.0: spares at both levels and rule 7 in the partition's base
+# layers, on the rank ECO's databases, each level signed off with its own
+# configuration, the same own checks, and the spare reach before and after.
+step rev2-sector-build make THREADS="$threads" rev2-sector rev2-sector-views rev2-sector-timing
+step rev2-sector-signoff signoff run signoff/mor_sector_rev2.toml -j "$threads" $release
+step rev2-top-build make THREADS="$threads" rev2-top rev2-top-timing rev2-top-views
+step rev2-top-signoff signoff run signoff/mor_top_rev2.toml -j "$threads" $release
+step rev2-scan-shift make rev2-scan-sim
+step rev2-four-state make rev2-four-state
+step rev2-flat-timing make rev2-flat-timing
+step rev2-targets make rev2-targets-check
+step spare-reach make spare-reach
+step spare-reach-before make spare-reach-before
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"
