@@ -329,3 +329,227 @@ and that section at hand, after the first spare wiring had been run.
      - sign-off frozen check of placement and base layers
      - passed on the first run (``mor_sector_eco2``)
 
+Release 2.0 review
+------------------
+
+The plan's section on release 2.0 was reviewed with the requirements, rule 7
+of the interface specification as changed for release 1.1, and that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R20-1
+     - The cover is made on the step 1 database, before rule 7. Step 2 then
+       loads the registers that the rule 7 cones read (``c6_survive``,
+       ``c6_pattern`` and the lane data) and places up to 139 gates and
+       their repair in the sites beside ``c6_*`` and ``out_*`` that the
+       fixed clusters have just taken. The section does not say that step 2
+       leaves the ``spare2_*`` gates unused. A ``sdfxtp_1`` at the
+       partition's 10% reach of 72 um counts a cluster at 49.8 um
+       (49.8 + 15 = 0.9 x 72). One new input of about 2.4 fF with 25 um of
+       wire adds 8.7 fF and cuts its reach to 37 um, so that cluster no
+       longer counts. The what-if runs before rule 7 and cannot show this.
+     - serious
+     - Step 2 leaves the ``spare2_*`` gates unused. The rule is measured on
+       the routed step 2 database, and clusters are added there (every
+       other cell locked) until it passes again.
+     - ``make spare-reach`` on the step 2 partition, with the registers
+       whose load changed in step 2 and the clusters that each counts
+     - closed: step 3 tops the plan up on the step 2 database (8 splits, 3
+       clusters); ``make spare-reach`` first failed there on 8 registers and
+       passes on release 2.0 (run ``mor_rev2``). Step 2 uses only release
+       1.0 spares.
+   * - R20-2
+     - The check measures centre to centre against the full reach, while
+       the cover was planned at 90% with 15 um for spread. Pins are not
+       centres (a ``sdfxtp_1`` is 19.32 um wide with Q near one end), and
+       1.25 um of route per um is a mean. For the 10% ``sdfxtp_1``
+       (C_present 23.1 fF) a gate at 70 um passes, yet 9 um of pin offset
+       and a route ratio of 1.6 in the met1 to met4 partition give
+       79 x 1.6 x 0.2 = 25.3 fF. With the 4.46 fF pin the load is 52.9 fF,
+       over the 48 fF limit. The rule also covers transition only. The same
+       tap slows the register on every existing path, by the order of
+       0.1 ns at ss going by its 0.75 ns edge at 48 fF, and a tap on a gate
+       output inside a cycle (a pair result or a hit count, which a change
+       to the duplicate rule would use) is not covered at all.
+     - serious
+     - The check measures pin to pin, takes the 90th percentile route ratio
+       of the routed attempts and applies the same 90% as the plan. The
+       section states the setup slack that a tap may take, and either
+       extends the rule to the gate outputs of cycles 5 and 6 or says that
+       they are out of its scope.
+     - ``make spare-reach`` with pin distances, and the electrical check of
+       the routed what-if compared net by net with the rule's prediction
+     - open in part: the routed what-if passes the electrical check (run
+       ``mor_sector_rev2_metal``), but the check stays centre to centre
+       with the mean route ratio, and the rule covers transition only
+   * - R20-3
+     - A later change in lane form at the east output lanes (a second
+       gating of the lanes like rule 7) needs one AND-capable gate per lane
+       bit, 112 in all, with the wire from each to a register's D pin. A
+       cluster offers two such gates without an inverter (``and2_2`` and
+       ``mux2_2``). The cover stops at two clusters per register, and for
+       the 10% ``sdfxtp_1`` a cluster counts only within 49.8 um, so the
+       lane group is likely served by two to four clusters, 4 to 12 gates.
+       The rule bounds neither the wire from a spare's output nor a cluster
+       common to the registers that one gate combines (a lane's survivor
+       bit and four pattern bits). If an ``out_*`` register drives its pin
+       without a buffer, the top's wire is missing from C_present, and
+       100 um of it (25 fF) is more than the 18 fF that a 72 um reach
+       allows.
+     - serious
+     - The lane group and the ``c5_*`` and ``c6_*`` groups get a capacity
+       target in gates within a stated distance of each D pin, and each
+       set of registers that one gate of a form combines gets a common
+       qualifying cluster. C_present on a partition output is taken from
+       the flat extraction, or every output is buffered.
+     - ``make spare-reach`` with capacity and common cover per group, and
+       a lane-form what-if next to the slot form through the frozen,
+       electrical and equivalence checks
+     - open: the rule gives reach, not capacity, so a lane-wide change is
+       not planned for; the inventory lists the flip-flops in reach of each
+       cluster (``doc/spare_inventory.rst``)
+   * - R20-4
+     - A change at the register port that adds a written configuration bit
+       needs a flip-flop on cfg_clk (20 MHz, asynchronous) with the port's
+       reset. The spares are ``sdfxtp_1`` without reset and join only
+       last-level nets of the core clock. The fixed cluster beside
+       ``u_cfg_port`` and ``u_cfg_core`` then has either no flip-flop (no
+       core net within 30 um) or one on the core clock, which would add an
+       unsynchronized crossing from the port. Its gates do serve a
+       read-side change, because the 10% ``sdfrtp_1`` reach at the top is
+       103 um and a cluster counts up to 0.9 x 103 - 15 = 77.7 um.
+     - moderate
+     - The clusters beside ``u_cfg_port`` and ``u_cfg_core`` hold a
+       ``sdfrtp_1`` each on a last-level net of cfg_clk, with RESET_B on
+       the tie cell's high output and in that domain's chain. Spare
+       flip-flops are reported by clock domain.
+     - the top's spare report by clock domain, and a top what-if that adds
+       one written register bit, through the crossing check, the four-state
+       reset simulation and the testbench
+     - in part: spare flip-flops may join ``cfg_clk``, and two do beside
+       the register port (run ``mor_rev2``); spares have no reset
+   * - R20-5
+     - A spare flip-flop joins a last-level net wherever it lies within
+       30 um of any sink, so the stub is measured from a sink rather than
+       from the route, and nothing limits the spares on one net. Each adds
+       about 11 fF (37.5 um of route and the clock pin), which delays every
+       sink of that net against its neighbours and moves hold at ff, where
+       the 50 ps uncertainty leaves little room. The fixed clusters beside
+       ``u_lookup0`` to ``u_lookup3`` will find the SRAM clock nets that
+       time the half-cycle read (about 6.2 ns, an estimate), and a top
+       spare on the net to a partition clock pin shifts all 2,303 of that
+       partition's registers against the top. The top's step 2 is checked
+       at the partition views on the step 1 extraction, not flat.
+     - moderate
+     - Nets that clock an SRAM, a partition or a clock gate are skipped.
+       A last-level net takes at most one spare, and the stub is measured
+       on the routed net and routed with the clock's rule. Both levels are
+       timed flat with extracted parasitics after step 1 and after step 2.
+     - clock skew and insertion delay per last-level net before and after
+       step 1, sign-off hold at ff in both modes, and flat timing across
+       both levels on the step 2 databases
+     - closed: only nets whose every load is a flip-flop clock pin count
+       (no SRAM, partition or clock gate), one spare a net, 15 um stubs; the
+       sign-off clock checks and flat timing of both levels pass (runs
+       ``mor_sector_rev2_signoff_1``, ``mor_top_rev2_signoff_1``,
+       ``mor_rev2``)
+   * - R20-6
+     - The targets ask for full scan, but up to 55 spare flip-flops in
+       every partition placement and 134 at the top stay outside the
+       chains. The CI check of scan targets and the sign-off equivalence
+       and constant-register checks will report them, and the section does
+       not say how they are counted. A change cannot accept a spare
+       unscanned without missing the full-scan target. Adding it to a
+       chain in metal means moving SCE from the tie net to the scan enable
+       tree, which may be far off, and cutting a chain between flip-flops
+       that may sit on other clock nets, with shift hold at ff unchecked.
+       Without reset its Q is unknown after reset unless the change also
+       gates D. Whether a net behind a clock gate counts as the
+       free-running clock is not said.
+     - moderate
+     - Every spare flip-flop is stitched into the nearest chain in the base
+       layers with only D tied, so that a change moves D alone. The spares
+       are listed for the equivalence and constant-register checks, and
+       only nets ahead of every clock gate count.
+     - scan shift simulation through every chain of release 2.0, the CI
+       scan target check with the spares counted, and the sign-off
+       equivalence and constant-register reports
+     - open: spare flip-flops stay outside the chains and without reset,
+       as the plan now says; scan shift passes through every chain of
+       release 2.0 (run ``mor_rev2``)
+   * - R20-7
+     - A split gives every load of the register to the ``buf_4``, the next
+       flip-flop's SCD included, so the shift path of 31 registers changes
+       without mention. The ``c1_words`` and ``link_data`` bits feed the
+       seven comparators per bitmap that decide the kill, and the claim
+       that these paths lose no time is not shown, because a lighter Q load
+       saves part of the clock-to-output delay while the buffer adds a
+       stage. With no cell allowed to move, the buffer of a register in
+       the crowded west strip may land well away, and at 40 um (12.5 fF of
+       wire) the reach is about 105 um rather than 150 um. The 40 um
+       threshold is not forced by the geometry, because 0.9 x 40 - 15 =
+       21 um still leaves room for two clusters 15 um apart.
+     - moderate
+     - The SCD load stays on the register and only functional loads move.
+       A split fails when its buffer lands more than 5 um from the
+       register. The threshold is stated as a choice.
+     - a table of the 31 splits with buffer distance, setup slack at ss and
+       shift hold at ff before and after, and the scan shift simulation
+     - in part: every load moves to a ``buf_4`` beside the register, the
+       SCD load included, and scan shift passes through the split buffers;
+       setup at ss is +0.535 ns against +0.525 ns (run ``mor_rev2``). The
+       40 um threshold is stated as a choice.
+   * - R20-8
+     - The section does not say how registers are compared in step 2. A new
+       synthesis differs in structure almost everywhere. In function, a
+       lane bit that is already zero when the pattern is 0000 does not
+       change (the pattern bits of ``out_info``, if it carries them for the
+       table index), so fewer than 112 registers differ. If the lane
+       registers are clock-gated, the new synthesis may choose another
+       enable or grouping, and copying that cone changes a clock gate on a
+       tree that the section keeps. No test runs the cases of rule 7 on the
+       step 2 netlists: the emptied slot 2 of the DUP_FRACTION 16 example
+       in each lane and beat, a one-station survivor under MIN_STATIONS 2,
+       and a sector with several survivors of which one is emptied.
+     - moderate
+     - Each register's next-state function is compared, enable included,
+       and the registers that differ are listed with their expected count.
+       The register cells keep their clock, SCD and SCE, only the D cone is
+       replaced, and any change of enable goes into that cone.
+     - equivalence of the step 2 netlist with the release 2.0 RTL, the list
+       of differing registers, and the rule 7 cases in every lane and beat
+       on the release 2.0 netlists of both levels
+     - closed: the comparison is by next-state function (112 lane
+       registers listed); the sign-off's equivalence with the release 2.0
+       synthesis and its testbench with the rule 7 cases pass (run
+       ``mor_sector_rev2_signoff_1``)
+   * - R20-9
+     - The cluster definition leaves the count open. Spacing is taken
+       between grid candidates, so after legalization two clusters can
+       interleave and count as a register's two while one crowded spot
+       blocks both. A cluster counts when its farthest gate is in reach
+       even if its gates are spread 60 um apart, and the wire from its AND
+       to its OR is then unbounded. A ``nand2_2`` works as an AND only
+       through the single ``inv_2``, so one use takes two of the four
+       kinds. It is not said that the top ignores the clusters inside the
+       partitions, which a top change cannot reach, and a gate is called
+       free by its inputs alone.
+     - minor
+     - A cluster counts only when its gates lie within a 20 um box after
+       legalization, and spacing is measured between those boxes. Kinds
+       are counted by the gates a form uses without an extra inverter.
+       Each level counts its own clusters, and a free gate has an
+       unconnected output.
+     - ``make spare-reach`` listing each cluster's legalized box and the
+       clusters that each register counts
+     - open in part: a cluster's distance is that of its farthest gate, so
+       spread counts against reach; each level counts its own clusters and
+       a free gate must drive nothing; interleaving is not checked

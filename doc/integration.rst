@@ -226,30 +226,47 @@ read limit becomes (0.417 + 3.073) / 1.05 = 3.324 ns.
 Changes in metal
 ----------------
 
-Each partition carries about 1% of its cells as spare gates in 12
-clusters (``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``xor2``,
-``a21oi``, ``mux2`` and a scan flip-flop each), about 115 um apart along
-the partition and 175 um across it. The
-top's own 14,585 cells carry none, so no later change to the gather, the
-sort, the lookups or the register port can be made in metal alone. The
-next base revision of the top should give it spares too: about 1% of its
-cells (some 150 gates and 16 flip-flops), of the partition's kinds plus a
-``buf_4`` in each cluster to drive the longer top wires, in clusters beside
-the lookup logic next to each pair of SRAMs, along the gather and sort in
-the east strip, and at the register port on the north edge.
+Release 2.0 gives both levels spare clusters placed by reach, so that a
+later change can be made in metal. Each new cluster holds a ``conb_1`` tie
+cell and one ``and2_2``, ``or2_2``, ``nand2_2``, ``nor2_2``, ``inv_2``,
+``buf_4`` and ``mux2_2`` with their inputs on its ``LO`` output, and some
+hold an ``sdfxtp_1`` on a last-level net of a free-running clock. Every
+flip-flop of both levels has at least two clusters with a free AND, OR,
+inverter and ``buf_4`` within the distance at which its own cell still
+meets the 0.75 ns transition limit at ss with its present load (the plan,
+section on release 2.0, gives the rule and ``make spare-reach`` measures
+it).
 
-The spacing matters as much as the count. A scan flip-flop
-(``sdfxtp_1``) meets the design's 0.75 ns transition limit at ss with about
-170 um of wire, so a spare that serves a change must lie within about
-120 um of every register that the change reads. The partition's clusters
-did not meet that for release 1.1 (a survivor whose station pattern is
-0000 gives no result). Its 40 source registers lie between the two rows of
-clusters, and within reach at most three of the eight slots could be built
-at once. Gating the output lanes instead needs fewer sources but more
-ANDs, and served at most three of the four lanes (run ``mor_sector_eco2``). Release 1.1 therefore is not in the
-hand-off, and its patches wait for a base-layer revision of the partition.
-A revision should place clusters beside the output lanes of cycles 7 and 8
-as well as on the grid.
+.. list-table:: Spares of release 2.0
+   :header-rows: 1
+
+   * - Level
+     - Clusters (new)
+     - Spare flip-flops on the clock tree
+     - Older spares
+   * - Partition
+     - 111 (``spare2_0`` to ``spare2_107``, ``spare3_0`` to ``spare3_2``)
+     - 11 on ``clk`` (most of its registers sit behind clock gates)
+     - the 12 clusters of release 1.0 (``spare_N``), without ``buf_4``
+   * - Top
+     - 264 (``spare2_0`` to ``spare2_263``)
+     - 33 on ``clk``, 2 on ``cfg_clk`` beside the register port
+     - none
+
+The inventory of every cluster, with its place, free cells, spare
+flip-flop clock and the flip-flops that have it within reach, is generated
+from the release 2.0 databases into ``doc/spare_inventory.rst``
+(``make spare-inventory``). A change should take its gates from a cluster
+that the inventory lists within reach of every register that it reads, and
+should check the new nets' transition at ss before routing. Spare
+flip-flops have no reset and stand outside the scan chains.
+
+Release 1.1 (a survivor whose station pattern is 0000 gives no result)
+could not be made in metal on release 1.0, because the partition's 12
+clusters were too far from the 40 registers that it reads (run
+``mor_sector_eco2``). Release 2.0 carries it in the base layers, and the
+same change was wired from the release 2.0 spares in metal as a check of
+the plan (run ``mor_sector_rev2_metal``).
 
 The mask list of a metal change comes from a layer-by-layer XOR of the two
 GDS files of a level (``make mask-list``, ``scripts/gds_layers_diff.py``),

@@ -643,3 +643,191 @@ survivor would otherwise push the eighth muon out. The reset runs start
 with crossings that empty a survivor on every link. The rank ECO's
 testbench fails on the release 1.1 RTL and the reverse
 (``make eco2-bench-cross``).
+
+Release 2.0: base-layer revision
+--------------------------------
+
+Release 2.0 carries rule 7 of release 1.1 in the partition's base layers
+and gives both levels spare cells planned from what the metal attempt of
+release 1.1 measured, so that the next functional change can be made in
+metal. The function is the rank ECO's with rule 7 (the patches in
+``eco/empty_pattern/``). Latency, throughput, the partition's ports, pins,
+pin order and outline, and the top's outline, ports, pins and own logic
+stay as they are, and the top takes the new partition's views and GDS.
+Release 1.0 stays buildable and signed off as it was.
+
+Method
+~~~~~~
+
+We revise the routed rank-ECO database of each level rather than place
+anew, so that the closed placement, clock tree and routing stay wherever
+the change does not reach. No existing cell moves at either level.
+
+1. Spares. New clusters go into free sites with every existing cell
+   locked. Fill and decap are taken out first and put back where they
+   still fit, and the new nets are routed incrementally. This database
+   keeps the rank ECO's function.
+2. Rule 7, partition only. The release 2.0 synthesis is compared with the
+   step 1 netlist register by register, and the new cones of the 112 lane
+   registers that differ (``out_valid``, ``out_index`` and ``out_info`` of
+   the four lanes) are copied in by the rank ECO's steps: edit, legalize
+   with every other cell locked, repair on global routes, route, repair on
+   extracted wires, route.
+
+3. Reach top-up, partition only. The rule 7 cones read the ``c6_pattern``
+   and ``c6_survive`` registers, and their new loads left eight of them
+   short of reach on the step 2 database. The plan is made again on that
+   database with the clusters in place counted at their routed distance,
+   and only the registers that they leave short are split (eight) or get
+   a new cluster (three, ``spare3_N``), by the step 1 script.
+
+The top's step 2 only reads the new partition views. Its own wires do not
+change, so its timing is checked at those views on the step 1 extraction
+and the database is taken over when no endpoint fails.
+
+Reach rule
+~~~~~~~~~~
+
+A metal change taps a flip-flop's output and runs a new wire to a spare
+gate. That wire and the gate's input are new load on the flip-flop, so the
+spare must lie within the distance at which the flip-flop's own cell still
+meets the design's 0.75 ns transition limit at ss with its present load.
+We call that distance its reach::
+
+    reach = (0.95 * C_limit - C_present - C_pin) / 0.25 fF per um
+
+``C_limit`` is the load at which the cell's slower output edge reaches
+0.75 ns at ss, read from the kit's tables at a clock transition of 0.3 ns.
+``C_present`` is the net's extracted wire capacitance at ss plus the input
+capacitance of its loads. ``C_pin`` is the largest input of the spare
+kinds that a change taps (4.46 fF, the ``inv_2`` input). A new wire is
+taken as 0.2 fF per um of route and 1.25 um of route per um of
+half-perimeter, as the routed release 1.1 attempts showed. Distances are
+half-perimeters between cell centres.
+
+.. list-table:: Load limits and reach by flip-flop kind, rank ECO databases
+   :header-rows: 1
+
+   * - Kind
+     - Limit (fF)
+     - Partition reach, 10% / median (um)
+     - Top reach, 10% / median (um)
+   * - ``sdfxtp_1``
+     - 48.0
+     - 72 / 137
+     - 86 / 139
+   * - ``sdfxtp_2``
+     - 90.8
+     - 138 / 178
+     - 167 / 221
+   * - ``sdfxtp_4``
+     - 159.5
+     - 199 / 255
+     - 290 / 365
+   * - ``sdfrtp_1``
+     - 54.2
+     - none
+     - 103 / 162
+
+The rule is that every flip-flop of a level has at least two qualifying
+clusters within its reach. A cluster qualifies while it holds a free
+AND-capable gate (``and2`` or ``nand2``), a free OR-capable gate (``or2``
+or ``nor2``), a free inverter and a free ``buf_4``, and a gate is free
+while every input sits on its cluster's tie net. A cluster's distance is
+that of its farthest gate among the four. ``make spare-reach`` measures the
+rule on both levels of release 2.0, and ``make spare-reach-before`` shows
+it failing on release 1.0, where the partition's clusters hold no
+``buf_4`` and the top has no spares (2,303 and 4,210 flip-flops out of
+reach).
+
+Clusters
+~~~~~~~~
+
+Each new cluster (``spare2_N``) holds one ``conb_1`` tie cell and seven
+gates with their inputs on its ``LO`` output: ``and2_2``, ``or2_2``,
+``nand2_2``, ``nor2_2``, ``inv_2``, ``buf_4`` and ``mux2_2``. Every second
+cluster also holds an ``sdfxtp_1`` whose D, SCD and SCE are tied low and
+whose clock pin joins a last-level net of a free-running clock (``clk``,
+or at the top also ``cfg_clk``) within 15 um of one of that net's sinks,
+one spare per net. A longer stub broke the sign-off's 150 ps clock slew
+limit at tt at the spare's own pin (205 ps at 30 um). A spare flip-flop
+without such a net nearby is left out. The partition keeps 11 of its 56,
+because most of its registers sit behind clock gates and only 46
+last-level nets are free-running. The top keeps 35 of 132, two of them on
+``cfg_clk`` beside the register port. Spare flip-flops stand outside the
+scan chains and have no reset, so a change that uses one must add it to a
+chain or accept it as unscanned, and must not read it before its first
+load. The gates are ``dont_touch``, so that repair leaves them.
+
+Clusters are placed by ``flow/mor_rev2/plan.py`` on the rank ECO database
+of each level. Candidate places lie on a 10 um grid wherever the 30 um
+square around them holds at least one and a half times a cluster's area in
+free sites (fill and decap count as free, macros with their halo as
+taken). A flip-flop counts a candidate when the distance plus 15 um, for
+the legalizer's spread of a cluster, lies within 90% of its reach, since
+the revised layout's own extraction moves each net's load a little. Fixed clusters
+come first, at the free place nearest the centre of each group below, and
+the rest are chosen greedily, each the candidate that serves the most
+remaining need, with clusters at least 10 um apart, until every
+flip-flop has two.
+
+.. list-table:: Fixed clusters
+   :header-rows: 1
+
+   * - Level
+     - Beside
+   * - Partition
+     - the registers of cycles 5 and 6 (``c5_*``, ``c6_survive``,
+       ``c6_pattern``) and the output lane registers (``out_*``)
+   * - Top
+     - each lookup (``u_lookup0`` to ``u_lookup3``, one SRAM pair each),
+       the sort and the results in the east strip (``u_sort``,
+       ``u_result``), and the register port (``u_cfg_port``,
+       ``u_cfg_core``)
+
+A flip-flop whose reach is under 40 um cannot have two clusters within
+it once the spread and spacing are allowed for. Such a register gives all
+its loads to a new ``buf_4`` placed beside it (a load split), so that it
+drives only the buffer's input and its reach grows to about 150 um. The
+``buf_4`` is faster into those loads than the ``sdfxtp_1`` was, so the
+register's paths lose no time. A register that the cover still leaves
+with fewer than two clusters is split as well, and the cover is made
+again. In the partition 30 registers are split (``c1_words`` and
+``link_data`` bits, three of them already at their limit, one of them in
+the crowded west strip). The top has none.
+
+.. list-table:: Spare plan by level
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Flip-flops
+     - 2,303
+     - 4,210
+   * - Clusters
+     - 108, and 3 after rule 7
+     - 264
+   * - Load splits
+     - 30, and 8 after rule 7
+     - 0
+   * - Cells added, bound
+     - 1,400
+     - 2,400
+
+The partition's bound covers 111 clusters of eight cells, up to 56 spare
+flip-flops, 38 split buffers, the 139 gates of rule 7 and the repair after
+it. The top's covers 264 clusters, up to 132 spare flip-flops and any
+repair. The
+release 1.0 clusters of the partition stay, and step 2 may use their gates
+as the rank ECO did.
+
+What-if on the failed change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 stage (slot form) is run once on the partition after
+step 1 and before rule 7, as a check of the plan and not as a release. Its
+choice of spares must serve all eight slots within the limits that stopped
+it on release 1.0, and the wired and routed result must pass the
+sign-off's frozen, electrical and equivalence checks with ``base_layers``
+kept against the step 1 database (``signoff/mor_sector_rev2_metal.toml``).
