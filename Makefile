@@ -100,6 +100,7 @@ include tools/eco_top.mk
 include tools/eco_bench.mk
 include tools/eco2.mk
 include tools/rev2.mk
+include tools/rev2_metal.mk
 include flow/mask_list.mk
 include flow/spare_reach.mk
 
