@@ -789,8 +789,11 @@ A flip-flop whose reach is under 40 um cannot have two clusters within
 it once the spread and spacing are allowed for. Such a register gives all
 its loads to a new ``buf_4`` placed beside it (a load split), so that it
 drives only the buffer's input and its reach grows to about 150 um. The
-``buf_4`` is faster into those loads than the ``sdfxtp_1`` was, so the
-register's paths lose no time. A register that the cover still leaves
+``buf_4`` drives those loads faster than the ``sdfxtp_1`` did, which makes
+up part of its own delay, but a split on the rank path still cost 0.057 ns
+of setup at ss by the flow's extraction (``link_data[155]``), so clusters
+may stand 10 um apart, which leaves that register unsplit (run
+``mor_rev2``). A register that the cover still leaves
 with fewer than two clusters is split as well, and the cover is made
 again. In the partition 30 registers are split (``c1_words`` and
 ``link_data`` bits, three of them already at their limit, one of them in

@@ -227,3 +227,48 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - as in run ``release_1``
+   * - ``mor_rev2``
+     - 34e4521
+     - both levels (release 2.0)
+     - spares by reach at both levels, rule 7 and the reach top-up in the
+       partition, views, top at the new views; spare reach passes at both
+       levels, scan shift, four-state and flat timing pass
+     - +0.255 partition, +1.049 top, +0.256 flat (flow's extraction)
+     - 0
+     - +0.073 partition, +0.078 top, +0.078 flat (ff)
+     - none (incremental)
+     - 0
+     - 1,092 partition cells and 2,147 top cells added, none moved
+   * - ``mor_sector_rev2_signoff_1``
+     - 34e4521
+     - ``mor_sector`` (release 2.0)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +0.535
+     - 0
+     - +0.079 (ff)
+     - none
+     - 0
+     - die 707.48 x 361.76 um, cells 145,220 um2
+   * - ``mor_top_rev2_signoff_1``
+     - 34e4521
+     - ``mor_top`` (release 2.0)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 passed
+     - +1.281
+     - 0
+     - +0.095 (ff)
+     - none
+     - 0
+     - die 2,200 x 2,150 um, 2,186 cells added, none moved
+   * - ``mor_sector_rev2_metal``
+     - 34e4521 and the slot form of the release 1.1 stage
+     - ``mor_sector`` (what-if, not released)
+     - release 1.1 wired from 32 spares on the partition after the release
+       2.0 spare step and routed; frozen (base layers included),
+       electrical and equivalence pass
+     - +0.229 (flow's extraction)
+     - 0
+     - +0.072 (ff, flow)
+     - none (incremental)
+     - 0
+     - 0 cells added, moved or resized; only mcon, met1 to met4 and via to
+       via3 changed

@@ -33,6 +33,23 @@ mor_sector_eco,setup_slack_ns,0.525246
 mor_sector_eco,synth_cells,9367
 mor_sector_eco,timed_endpoints,9436
 mor_sector_eco,wire_length_um,634046
+mor_sector_rev2,bench_cycles,2758
+mor_sector_rev2,bench_cycles_per_crossing,2
+mor_sector_rev2,bench_latency_cycles,16
+mor_sector_rev2,bench_traffic_end_ns,34418
+mor_sector_rev2,bench_traffic_start_ns,26172
+mor_sector_rev2,cell_area_um2,145223
+mor_sector_rev2,core_area_um2,244367
+mor_sector_rev2,die_area_um2,255938
+mor_sector_rev2,excepted_endpoints,0
+mor_sector_rev2,exceptions,2
+mor_sector_rev2,hold_slack_ns,0.078848
+mor_sector_rev2,period_ns,12.475
+mor_sector_rev2,power_mw,4.669
+mor_sector_rev2,setup_slack_ns,0.53468
+mor_sector_rev2,synth_cells,9429
+mor_sector_rev2,timed_endpoints,9436
+mor_sector_rev2,wire_length_um,644031
 mor_top,bench_cycles,3014
 mor_top,bench_cycles_per_crossing,2
 mor_top,bench_latency_cycles,16
@@ -69,3 +86,21 @@ mor_top_eco,setup_slack_ns,1.28199
 mor_top_eco,synth_cells,14585
 mor_top_eco,timed_endpoints,20406
 mor_top_eco,wire_length_um,2.43314e+06
+mor_top_rev2,bench_cycles,2758
+mor_top_rev2,bench_cycles_per_crossing,2
+mor_top_rev2,bench_latency_cycles,16
+mor_top_rev2,bench_traffic_end_ns,34418
+mor_top_rev2,bench_traffic_start_ns,26172
+mor_top_rev2,cell_area_um2,273993
+mor_top_rev2,core_area_um2,4.67922e+06
+mor_top_rev2,die_area_um2,4.73e+06
+mor_top_rev2,excepted_endpoints,902
+mor_top_rev2,exceptions,16
+mor_top_rev2,hold_slack_ns,0.095203
+mor_top_rev2,max_delays_ns,12.475
+mor_top_rev2,period_ns,12.475
+mor_top_rev2,power_mw,81.2713
+mor_top_rev2,setup_slack_ns,1.28045
+mor_top_rev2,synth_cells,14585
+mor_top_rev2,timed_endpoints,20406
+mor_top_rev2,wire_length_um,2.44059e+06
