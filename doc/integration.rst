@@ -271,7 +271,28 @@ the plan (run ``mor_sector_rev2_metal``).
 The mask list of a metal change comes from a layer-by-layer XOR of the two
 GDS files of a level (``make mask-list``, ``scripts/gds_layers_diff.py``),
 which fails when any base layer (diffusion, tap, wells, implants, poly,
-licon1 or li1) differs. The first, unreleased wiring of release 1.1 changed
+licon1 or li1) differs. For a base-layer revision it lists every changed
+layer and fails only when no base layer changed.
+
+Release 2.0 against the rank ECO of release 1.0 (``make rev2-mask-list``,
+run ``mor_rev2``) changes these masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base layers
+     - Metal and via layers
+   * - Partition
+     - diff, poly, licon1, li1, psdm, npc (and the nwell, pwell, poly and
+       li1 pin and short shapes of the new cells)
+     - mcon, met1 to met4, via to via3
+   * - Top, with the partitions
+     - the same as the partition
+     - mcon, met1 to met5, via to via4
+
+The nwell, tap, nsdm and hvtp drawings show no difference at either
+level. The first, unreleased wiring of release 1.1 changed
 mcon, met1 to met4 and via to via3 only (run ``mor_sector_eco2``). On the
 top, the comparison takes about six minutes.
 

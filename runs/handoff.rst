@@ -79,3 +79,55 @@ Static IR drop on VDD
 Sign-off gives 0.244% (frozen) and 0.247% (ECO) for the top's worse rail,
 against its 2% share. The ECO's partition draws 4.61 mW on the workload
 against 4.25 mW, so the top's drop grows by 0.03 mV.
+
+Release 2.0 beside the rank ECO
+-------------------------------
+
+``make handoff`` also collects release 2.0 in ``build/handoff/rev2``. The
+excerpts below come from the working build at commit 8581645 (runs
+``mor_rev2``, ``mor_sector_rev2_signoff_1`` and ``mor_top_rev2_signoff_1``),
+with the rank ECO's reports of the same build beside them.
+
+.. list-table:: Worst setup and hold slack by the flow's extraction (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``mor_sector`` ECO
+     - ``mor_sector`` 2.0
+     - ``mor_top`` ECO
+     - ``mor_top`` 2.0
+   * - func, ss, setup / hold
+     - +0.253 / +0.331
+     - +0.255 / +0.325
+     - +1.050 / +0.359
+     - +1.049 / +0.332
+   * - func, tt, setup / hold
+     - +4.066 / +0.165
+     - +4.064 / +0.163
+     - +4.247 / +0.188
+     - +4.246 / +0.173
+   * - func, ff, setup / hold
+     - +4.442 / +0.074
+     - +4.442 / +0.073
+     - +4.660 / +0.078
+     - +4.660 / +0.078
+   * - shift, ss, setup / hold
+     - +27.778 / +0.331
+     - +27.780 / +0.325
+     - +1.346 / +0.359
+     - +1.349 / +0.332
+   * - shift, tt, setup / hold
+     - +31.591 / +0.165
+     - +31.589 / +0.163
+     - +6.327 / +0.188
+     - +6.331 / +0.173
+   * - shift, ff, setup / hold
+     - +31.967 / +0.074
+     - +31.967 / +0.073
+     - +8.357 / +0.078
+     - +8.356 / +0.078
+
+The top's static drop on VDD is 4.36 mV (0.24%) against 4.35 mV, and its
+total power on the workload 81.3 mW against 80.9 mW, since the release 2.0
+partition draws 4.67 mW against 4.61 mW. The partition's drop stays
+0.152 mV (0.008%).
