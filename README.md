@@ -15,9 +15,46 @@ times under a top level.
 The routed top (2,200 by 2,150 um, run `mor_top_route_2`): the four partitions
 on the west, the eight SRAMs in four rows of two, the sort in the east strip.
 
+## Release 2.0
+
+Release 2.0 is a base-layer revision of both levels. It carries rule 7 of
+release 1.1 (a survivor whose station pattern is 0000 gives no result) in
+the partition's base layers, and gives both levels spare clusters placed
+so that every flip-flop has two clusters with a free AND, OR, inverter
+and `buf_4` within the distance at which its own cell still meets the
+0.75 ns transition limit at ss (`doc/plan.rst`, section on release 2.0).
+Latency, throughput, ports, pins and outlines are those of release 1.0,
+no cell of release 1.0 moved, and the top's own logic is unchanged but for
+its spares. Release 1.0 stays buildable and signed off as it is.
+Both levels of release 2.0 give SIGNOFF PASS in their first whole
+sign-off runs (`mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, with
+`--record`, on the working build of commit 34e4521), and the project's own
+checks pass on the same databases (run `mor_rev2`). The figures below come
+from those runs. The run of `make signoff` from a clean clone with the
+release bars on all six configurations (commit 8581645) is not yet
+recorded here, so release 2.0 is not yet declared.
+
+<img src="runs/mor_sector_rev2_spares.png" alt="partition spares" width="450"> <img src="runs/mor_top_rev2_spares.png" alt="top spares" width="260">
+
+Spare clusters of release 2.0 (red; the partition's release 1.0 clusters in
+orange), load-split buffers (green) and flip-flops (blue) in the partition
+(left) and the top (right, with the partitions and SRAMs in grey).
+
+| Target | Specification or plan | Release 1.0, rank ECO | Release 2.0 | Run |
+|---|---|---|---|---|
+| Core clock, setup at ss | 12.475 ns met | partition +0.525 ns, top +1.282 ns, flat +0.254 ns | partition +0.535 ns, top +1.281 ns, flat +0.256 ns | `mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, `mor_rev2` |
+| Hold at ff | met | partition +0.080 ns, top +0.095 ns, flat +0.078 ns | partition +0.079 ns, top +0.095 ns, flat +0.078 ns | same |
+| Rule 7 | a survivor with pattern 0000 gives no result | not made | made: 112 lane registers, equivalence with the release 2.0 RTL passes | `mor_sector_rev2_signoff_1` |
+| Latency and throughput | 16 cycles, one crossing every 2 cycles | met | met | testbench, both levels |
+| Spare reach | two qualifying clusters within every flip-flop's reach | 2,303 and 4,210 flip-flops out of reach | none out of reach (111 and 264 new clusters) | `mor_rev2` (`make spare-reach`) |
+| Cells added | at most 1,400 partition, 2,400 top (plan) | | 1,092 partition (142 removed), 2,186 top, none moved | sign-off runs above |
+| Clock skew at ss, IR drop | as release 1.0 | partition 0.221 ns, top 0.204 ns; 0.008%, 0.247% | partition 0.213 ns, top 0.207 ns; 0.008%, 0.247% | same |
+| Mask list against the rank ECO | base layers change | | base and metal layers of both levels (`doc/integration.rst`) | `mor_rev2` (`make rev2-mask-list`) |
+| Release 1.1 on the new spares (what-if) | all eight slots within the limits | 3 of 8 slots | all eight slots on 32 spares; frozen with base layers, electrical and equivalence pass; only mcon, met1 to met4 and via to via3 change | `mor_sector_rev2_metal` |
+
 ## Release 1.0
 
-This is release 1.0. It holds two databases of each level. The frozen
+Release 1.0 was made first. It holds two databases of each level. The frozen
 design was closed with the rank of quality and pT. The ECO then changed the
 duplicate rule inside the partition to quality, hit layers and the lower
 phi, on the routed partition, and all four placements took it without a
@@ -56,11 +93,12 @@ through an SRAM is an estimate.
 | Size | about 14,000 cells a partition and for the top's own logic | 9,052 and 14,585 after synthesis | 9,367 a partition | `mor_sector_signoff_4`, `mor_top_signoff_5`, `mor_sector_eco_signoff_1` |
 | Power on the workload | | 79.0 mW (top with partitions and SRAMs) | 80.9 mW | same |
 
-## Release 1.1: not made
+## Release 1.1: not made in metal
 
 Release 1.1 changes rule 7 of the resolver: a survivor whose station pattern
 is 0000 gives no result (`doc/interface.rst`). It was to be made in metal
-only, on the spare gates of the rank ECO's routed partition. Its RTL, model,
+only, on the spare gates of the rank ECO's routed partition, and is now
+carried by release 2.0 in the base layers. Its RTL, model,
 vector and testbench patches stand in `eco/empty_pattern/`, pass the
 sign-off's function checks, and the rank ECO's and the release 1.1 testbench
 each fail on the other's RTL (`make eco2-bench-cross`). The layout was not
@@ -71,31 +109,36 @@ via to via3, and met timing, but nets from the `sdfxtp_1` registers to the
 far spare clusters, or select nets with many loads, broke the design's
 0.75 ns transition limit (44 and 26 pins, worst 0.946 and 1.187 ns at ss),
 and the lane form also failed equivalence in a state that the pipeline
-never reaches. With every net held within its driver's limit, at most
-three of the eight slots, or three of the four lanes, can be built from
-the spares at once (run `mor_sector_eco2`, `doc/plan.rst`). The change
-therefore needs a base-layer revision of the partition, and release 1.0
-stays the released design.
+never reaches. With every net held within its driver's limit, an exhaustive search
+serves at most three of the eight slots at once, and a search over the
+1,500 cheapest OR trees of each lane and the ten cheapest ANDs of each cut
+serves at most three of the four lanes (run `mor_sector_eco2`,
+`doc/plan.rst`). The change therefore needed a base-layer revision of the
+partition.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification (`doc/interface.rst`), the plan with the ECO's section
-  (`doc/plan.rst`), the review tables of the plan and of the ECO
-  (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`);
+- the specification (`doc/interface.rst`), the plan with the sections on
+  the ECO, release 1.1 and release 2.0 (`doc/plan.rst`), the review tables
+  (`doc/design_review.rst`) and the integration notes with the spare
+  inventory (`doc/integration.rst`, `doc/spare_inventory.rst`);
 - the RTL of both levels (frozen), the reference model and the testbench,
   with its nine runs at both levels, coverage above the bars and every
   control mutant of the partition caught;
-- the ECO: patches of the RTL, model, vectors and testbench in `eco/`, the
-  scripted stage on the routed partition, the top's check at the new views,
-  and the frozen and ECO testbenches shown to fail on each other's RTL
-  (`make eco-bench-cross`);
-- both levels from synthesis to GDS, before and after the ECO, with the
-  whole sign-off passing with the release bars and the project's own checks
-  (scan shift through every chain, the four-state run, flat timing across
-  both levels at ss and ff in both modes, and the targets that the sign-off
-  command does not measure);
+- the ECO and rule 7: patches of the RTL, model, vectors and testbench in
+  `eco/` and `eco/empty_pattern/`, and the testbenches of the frozen
+  design, the ECO and release 1.1 shown to fail on each other's RTL
+  (`make eco-bench-cross`, `make eco2-bench-cross`);
+- both levels from synthesis to GDS in three states: frozen, after the
+  rank ECO, and release 2.0, with the whole sign-off passing with the
+  release bars at all six configurations and the project's own checks on
+  each (scan shift through every chain, the four-state run, flat timing
+  across both levels at ss and ff in both modes, and the targets that the
+  sign-off command does not measure);
+- the spare reach of release 2.0 at both levels (`make spare-reach`),
+  failing as it must on release 1.0 (`make spare-reach-before`);
 - the hand-off views and reports of both levels before and after the ECO
   (`make handoff`);
 - the SRAM timing margins for a real slow-corner model of the macro
@@ -105,16 +148,17 @@ Closed:
 
 Open, with nothing listed in `signoff/pending`:
 
-- release 1.1 is not made in layout (see above). Its stage stops at the
-  choice of spares, so it is not part of `make signoff`;
-- the top's own 14,585 cells carry no spare gates, so no later change to
-  the gather, the sort, the lookups or the register port can be made in
-  metal. `doc/integration.rst` gives the share, kinds and places that the
-  next base revision of the top should give them;
+- the spare reach is a rule on distance and transition: it measures from
+  cell centres with a mean route ratio, bounds no capacity (a change at
+  every lane register would need far more gates than the clusters near the
+  lanes hold), and says nothing of the setup time that a tap costs
+  (findings R20-2, R20-3 and R20-9 in `doc/design_review.rst`);
+- spare flip-flops have no reset and stand outside the scan chains, and
+  only 11 of the partition's 56 planned ones found a free-running clock
+  leaf within 15 um (R20-4, R20-6);
 - flat timing reads the flow's extraction, which is pessimistic against the
   sign-off's by 0.14 to 0.30 ns on the partition's worst ten setup paths
   (`runs/flat_timing_extraction.rst`);
-
 - metal fill and the density rules were not run; they are left to the chip
   (`doc/integration.rst`), and the top's DRC takes the partitions and SRAMs
   as black boxes;
@@ -124,7 +168,7 @@ Open, with nothing listed in `signoff/pending`:
   synchronizer released an edge early, could be caught if the interface gave
   the first link beat accepted after a reset;
 - the rank path of the ECO takes about 11 ns at ss, longer than the plan's
-  estimate, and leaves +0.525 ns;
+  estimate, and leaves +0.525 ns (+0.535 ns in release 2.0);
 - the reset ports' budgets count from the tree's mean arrival while their
   max-delay bound ignores the capture latency (about 4 ns pessimistic at ss).
 
@@ -150,22 +194,29 @@ Open, with nothing listed in `signoff/pending`:
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
-both levels and for the ECO and release 1.1, crosses the frozen, ECO and
-release 1.1 testbenches on their RTLs, takes the partition through placement
-with its floorplan, constraint and equivalence checks, checks that the
-mask-list comparison fails on a changed poly shape, runs early sign-off at
-both levels and compares the ECO's cones with the routed partition. It takes
-about fifteen minutes (16.5 minutes in a clean clone of commit cfccfbe).
+both levels and for the ECO, release 1.1 and the release 2.0 top, crosses the
+frozen, ECO and release 1.1 testbenches on their RTLs, takes the partition
+through placement with its floorplan, constraint and equivalence checks,
+checks that the mask-list comparison fails on a changed poly shape and on a
+base revision without a base change, runs early sign-off at both levels and
+compares the ECO's cones with the routed partition. It takes about eighteen minutes (17.8 minutes in a clean clone
+of commit 9a7f641).
 
-`make signoff` rebuilds both levels from the sources to GDS, the ECO
-included, runs the whole sign-off with the release bars on the four
-configurations (`mor_sector`, `mor_top`, `mor_sector_eco`, `mor_top_eco`)
-and the project's own checks on both databases (about 85 to 90
-minutes). The release 1.1 stage (`make eco2-sector`) stops at its choice of
-spares and is not part of it. `make sram-margins` and `make
-extraction-compare` read the sign-off's parasitics, so they run after it. `make handoff`, after it, collects the GDS, LEF, Liberty per
-corner, netlist, SPEF per corner, SDC by mode and the timing and IR reports
-of both levels before and after the ECO in `build/handoff/`.
+`make signoff` rebuilds both levels from the sources to GDS, the rank ECO
+and release 2.0 included, runs the whole sign-off with the release bars on
+the six configurations (`mor_sector`, `mor_top`, `mor_sector_eco`,
+`mor_top_eco`, `mor_sector_rev2`, `mor_top_rev2`) and the project's own
+checks on the three databases of each level, with the spare reach of
+release 2.0 and of release 1.0 (about 90 minutes for release 1.0 alone, run `release_1_repeat`). The release 1.1 stages (`make
+eco2-sector-map` on release 1.0, `make rev2-metal` and `make
+rev2-metal-signoff` on release 2.0's spares) are not part of it. `make
+sram-margins` and `make extraction-compare` read the sign-off's parasitics,
+so they run after it. `make handoff`, after it, collects the GDS, LEF,
+Liberty per corner, netlist, SPEF per corner, SDC by mode and the timing
+and IR reports of both levels, frozen, after the ECO and for release 2.0,
+in `build/handoff/`. `make rev2-mask-list` lists the masks that release 2.0
+changes against the rank ECO, and `make spare-inventory` writes
+`doc/spare_inventory.rst`.
 
 The project needs the sign-off command `signoff`, the team's tools named in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, OpenSTA,
