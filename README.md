@@ -26,6 +26,7 @@ and `buf_4` within the distance at which its own cell still meets the
 Latency, throughput, ports, pins and outlines are those of release 1.0,
 no cell of release 1.0 moved, and the top's own logic is unchanged but for
 its spares. Release 1.0 stays buildable and signed off as it is.
+
 Both levels of release 2.0 give SIGNOFF PASS in their first whole
 sign-off runs (`mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, with
 `--record`, on the working build of commit 34e4521), and the project's own
@@ -46,6 +47,7 @@ orange), load-split buffers (green) and flip-flops (blue) in the partition
 | Hold at ff | met | partition +0.080 ns, top +0.095 ns, flat +0.078 ns | partition +0.079 ns, top +0.095 ns, flat +0.078 ns | same |
 | Rule 7 | a survivor with pattern 0000 gives no result | not made | made: 112 lane registers, equivalence with the release 2.0 RTL passes | `mor_sector_rev2_signoff_1` |
 | Latency and throughput | 16 cycles, one crossing every 2 cycles | met | met | testbench, both levels |
+| Testbenches crossed | the rank ECO's bench fails on the 2.0 RTL, the 2.0 bench passes on it, and the reverse | | met (6 result mismatches; 17 mismatches and 3 lane errors) | `make eco2-bench-cross`, in CI |
 | Spare reach | two qualifying clusters within every flip-flop's reach | 2,303 and 4,210 flip-flops out of reach | none out of reach (111 and 264 new clusters) | `mor_rev2` (`make spare-reach`) |
 | Cells added | at most 1,400 partition, 2,400 top (plan) | | 1,092 partition (142 removed), 2,186 top, none moved | sign-off runs above |
 | Clock skew at ss, IR drop | as release 1.0 | partition 0.221 ns, top 0.204 ns; 0.008%, 0.247% | partition 0.213 ns, top 0.207 ns; 0.008%, 0.247% | same |
