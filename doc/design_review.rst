@@ -387,9 +387,11 @@ of the interface specification as changed for release 1.1, and that section.
        they are out of its scope.
      - ``make spare-reach`` with pin distances, and the electrical check of
        the routed what-if compared net by net with the rule's prediction
-     - open in part: the routed what-if passes the electrical check (run
-       ``mor_sector_rev2_metal``), but the check stays centre to centre
-       with the mean route ratio, and the rule covers transition only
+     - open in part: the routed what-if passes the electrical check, and on
+       its 32 single-tap register nets the rule's estimate was at most
+       0.8 fF below the extracted increase (run ``mor_sector_rev2_metal``);
+       the check stays centre to centre with the mean route ratio, and the
+       rule covers transition only
    * - R20-3
      - A later change in lane form at the east output lanes (a second
        gating of the lanes like rule 7) needs one AND-capable gate per lane
