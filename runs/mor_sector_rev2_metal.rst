@@ -93,9 +93,9 @@ rule's estimate of the added load (the new pin's 4.46 fF and 0.25 fF per um
 of half-perimeter from the register's centre to the new gate's) was set
 against the increase of the net's load between the two extracted
 databases. The estimate was at most 0.8 fF low (``c6_pattern[7]``, 29.9 fF
-estimated, 30.7 fF extracted) and 5.8 fF high on average, and the most
-loaded net (``c6_pattern[19]``, 44.1 fF) stayed 3.8 fF under the rule's
-limit. The check was made once by a scratch script on these two databases
+estimated, 30.7 fF extracted) and 5.8 fF high on average, and every
+net stayed at least 3.8 fF under the rule's limit of 48.0 fF
+(``c6_pattern[19]`` took 44.1 fF). The check was made once by a scratch script on these two databases
 and is not part of the project.
 
 Not run
