@@ -834,3 +834,6 @@ choice of spares must serve all eight slots within the limits that stopped
 it on release 1.0, and the wired and routed result must pass the
 sign-off's frozen, electrical and equivalence checks with ``base_layers``
 kept against the step 1 database (``signoff/mor_sector_rev2_metal.toml``).
+On the step 1 database it served all eight slots from 32 spares, changed
+only mcon, met1 to met4 and via to via3, and passed all three checks, where
+on release 1.0 it served three (run ``mor_sector_rev2_metal``).
