@@ -272,3 +272,16 @@ macro's typical-only model and are estimates. Each run's record is the
      - 0
      - 0 cells added, moved or resized; only mcon, met1 to met4 and via to
        via3 changed
+   * - ``release_2``
+     - eb58c43
+     - both levels, frozen, rank ECO and release 2.0
+     - ``make signoff`` from a clean clone: SIGNOFF PASS with the release
+       bars at all six configurations, every own check passes, spare reach
+       passes on release 2.0 and fails on release 1.0
+     - +0.947, +1.282, +0.525, +1.282, +0.535, +1.281
+     - 0
+     - +0.084, +0.095, +0.080, +0.095, +0.079, +0.095 (ff)
+     - none
+     - 0
+     - as in runs ``release_1``, ``mor_sector_rev2_signoff_1`` and
+       ``mor_top_rev2_signoff_1``

@@ -27,13 +27,17 @@ Latency, throughput, ports, pins and outlines are those of release 1.0,
 no cell of release 1.0 moved, and the top's own logic is unchanged but for
 its spares. Release 1.0 stays buildable and signed off as it is.
 
-Both levels of release 2.0 give SIGNOFF PASS in their first whole
-sign-off runs (`mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, with
-`--record`, on the working build of commit 34e4521), and the project's own
-checks pass on the same databases (run `mor_rev2`). The figures below come
-from those runs. The run of `make signoff` from a clean clone with the
-release bars on all six configurations (commit 8581645) is not yet
-recorded here, so release 2.0 is not yet declared.
+Release 2.0 is declared at commit eb58c43. One run of `make signoff` from
+a clean clone of that commit (run `release_2`) rebuilt both levels from the
+sources and gave SIGNOFF PASS with the release bars at all six
+configurations, release 1.0's four and release 2.0's two, with every own
+check passing on the three databases of each level, the spare reach
+passing on release 2.0 and failing on release 1.0; `make handoff` in the
+same clone built the release 2.0 set. The figures below come from the
+record runs of release 2.0 (`mor_sector_rev2_signoff_1`,
+`mor_top_rev2_signoff_1`, with `--record`, on the working build of commit
+34e4521; later commits add only the release 1.1 what-if stage, the
+hand-off of the release 2.0 set and documents) and from run `mor_rev2`; run `release_2` gave the same slacks to the picosecond.
 
 <img src="runs/mor_sector_rev2_spares.png" alt="partition spares" width="450"> <img src="runs/mor_top_rev2_spares.png" alt="top spares" width="260">
 
@@ -43,7 +47,7 @@ orange), load-split buffers (green) and flip-flops (blue) in the partition
 
 | Target | Specification or plan | Release 1.0, rank ECO | Release 2.0 | Run |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.475 ns met | partition +0.525 ns, top +1.282 ns, flat +0.254 ns | partition +0.535 ns, top +1.281 ns, flat +0.256 ns | `mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, `mor_rev2` |
+| Core clock, setup at ss | 12.475 ns met | partition +0.525 ns, top +1.282 ns, flat +0.254 ns | partition +0.535 ns, top +1.281 ns, flat +0.256 ns | `mor_sector_rev2_signoff_1`, `mor_top_rev2_signoff_1`, `mor_rev2`, `release_2` |
 | Hold at ff | met | partition +0.080 ns, top +0.095 ns, flat +0.078 ns | partition +0.079 ns, top +0.095 ns, flat +0.078 ns | same |
 | Rule 7 | a survivor with pattern 0000 gives no result | not made | made: 112 lane registers, equivalence with the release 2.0 RTL passes | `mor_sector_rev2_signoff_1` |
 | Latency and throughput | 16 cycles, one crossing every 2 cycles | met | met | testbench, both levels |
@@ -201,15 +205,16 @@ frozen, ECO and release 1.1 testbenches on their RTLs, takes the partition
 through placement with its floorplan, constraint and equivalence checks,
 checks that the mask-list comparison fails on a changed poly shape and on a
 base revision without a base change, runs early sign-off at both levels and
-compares the ECO's cones with the routed partition. It takes about eighteen minutes (17.8 minutes in a clean clone
-of commit 9a7f641).
+compares the ECO's cones with the routed partition. It took 11.1 minutes
+in a clean clone of commit eb58c43 with 6 threads, beside run `release_2`
+(17.8 minutes at commit 9a7f641 on an earlier machine).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO
 and release 2.0 included, runs the whole sign-off with the release bars on
 the six configurations (`mor_sector`, `mor_top`, `mor_sector_eco`,
 `mor_top_eco`, `mor_sector_rev2`, `mor_top_rev2`) and the project's own
 checks on the three databases of each level, with the spare reach of
-release 2.0 and of release 1.0 (about 90 minutes for release 1.0 alone, run `release_1_repeat`). The release 1.1 stages (`make
+release 2.0 and of release 1.0 (68 minutes with 8 threads, run `release_2`). The release 1.1 stages (`make
 eco2-sector-map` on release 1.0, `make rev2-metal` and `make
 rev2-metal-signoff` on release 2.0's spares) are not part of it. `make
 sram-margins` and `make extraction-compare` read the sign-off's parasitics,
