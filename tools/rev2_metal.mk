@@ -11,6 +11,10 @@ REV2_METAL_FINAL := $(REV2_METAL)/final
 REV2_METAL_TIMING := $(REV2_METAL)/final_timing
 REV2_METAL_SIGNOFF := $(BUILD)/signoff_try/rev2_metal
 
+# The start's extracted wires come with its timing reports.
+$(REV2_METAL_SPEF): $(REV2_SECTOR_SPARES_TIMING)/summary.txt
+	test -f $@
+
 # survey of the registers, with their loads on the start's extracted wires
 $(REV2_METAL)/survey.txt: $(REV2_METAL_START) $(REV2_METAL_SPEF) flow/mor_sector_eco2/survey_slots.tcl
 	mkdir -p $(@D)
