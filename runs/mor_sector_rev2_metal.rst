@@ -102,7 +102,21 @@ Not run
 -------
 
 The other sign-off checks (routing, antennas, DRC, LVS, slack), views and
-the top were not run on the what-if. The register-net estimate read up to
-4.4 fF low on short branches (``c6_pattern[10]``, 13.1 fF estimated against
-17.3 fF extracted), and the spares' ``buf_4`` relays, which the stage may
+the top were not run on the what-if. A first comparison of the stage's own
+register-net estimate read up to 4.4 fF low on short branches
+(``c6_pattern[10]``, 13.1 fF estimated against 17.3 fF extracted); the
+reach rule's comparison above, made later on the same databases, found that
+rule's estimate at most 0.8 fF low, and the two comparisons were not
+reconciled. The spares' ``buf_4`` relays, which the stage may
 use, were not needed here and so were never routed.
+
+Repeated in a clean clone
+-------------------------
+
+After run ``release_2``, ``make rev2-metal rev2-metal-timing
+rev2-metal-signoff`` ran in its clone with 8 threads, with the rule that
+builds the start's SPEF through the step 1 timing reports (make stopped
+without it, since only those reports write that file). The stage again
+served all eight slots on 32 spares; frozen (base layers included),
+electrical and equivalence passed, and the flow's extraction gave +0.229 ns
+setup at ss and +0.072 ns hold at ff, as above.
