@@ -57,3 +57,71 @@ spare-inventory:
 	python3 scripts/spare_inventory.py --level mor_sector $(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) \
 	  --level mor_top $(REACH_TOP_DEF) $(REACH_TOP_SPEF) --liberty $(SLOW_LIB) \
 	  $(foreach lef,$(CHECK_LEF_FILES) $(REACH_TOP_LEFS),--lef $(lef)) --out doc/spare_inventory.rst
+
+# The reach rule measured from the register's output pin, with the review's
+# measurements of the cover (scripts/spare_survey.py): the wire per um at the
+# what-if's 90th percentile, setup at ss with every register net at its
+# limit (flat, scripts/spare_setup.tcl), cluster boxes, and the capacity of
+# register groups. Only the rule at the pins passes or fails; on release 1.0
+# it must fail at both levels.
+SURVEY = $(CHECKS)/spare_survey
+SURVEY_SECTOR_GROUPS := --group 'lanes=^out_(info|index|valid)\[' --group 'cycle 5=^c5_' --group 'cycle 6=^c6_'
+SURVEY_TOP_GROUPS := --group 'result=^u_result\.res_data' --group 'final list=^u_sort\.final_list' \
+  --group 'register port=^u_cfg_(port|core)\.'
+
+# $(1) release folder, $(2) sector DEF, $(3) sector SPEF, $(4) sector netlist,
+# $(5) top DEF, $(6) top SPEF, $(7) top netlist, $(8) top macro LEFs
+survey_run = { mkdir -p $(1) && \
+  python3 scripts/spare_survey.py loads --level mor_sector --def $(2) --spef $(3) --liberty $(SLOW_LIB) \
+    $(foreach lef,$(CHECK_LEF_FILES),--lef $(lef)) --out $(1)/mor_sector.loads > $(1)/loads.log && \
+  python3 scripts/spare_survey.py loads --level mor_top --def $(5) --spef $(6) --liberty $(SLOW_LIB) \
+    $(foreach lef,$(CHECK_LEF_FILES) $(8),--lef $(lef)) --out $(1)/mor_top.loads >> $(1)/loads.log && \
+  SURVEY_CELL_LIB=$(SLOW_LIB) SURVEY_SRAM_LIB=$(SRAM_LIB) SURVEY_SECTOR_NETLIST=$(4) SURVEY_TOP_NETLIST=$(7) \
+    SURVEY_SECTOR_SPEF=$(3) SURVEY_TOP_SPEF=$(6) SURVEY_SDC=constraints/mor_top.func.sdc \
+    SURVEY_SECTOR_LOADS=$(1)/mor_sector.loads SURVEY_TOP_LOADS=$(1)/mor_top.loads SURVEY_SLACKS=$(1)/slacks.txt \
+    sta -exit -no_init scripts/spare_setup.tcl > $(1)/setup.log 2>&1 && \
+  grep -E "^(spare_setup|FAIL)" $(1)/setup.log && \
+  { python3 scripts/spare_survey.py report --level mor_sector --def $(2) --spef $(3) --liberty $(SLOW_LIB) \
+      $(foreach lef,$(CHECK_LEF_FILES),--lef $(lef)) --slacks $(1)/slacks.txt --report $(1)/mor_sector_flops.txt \
+      $(SURVEY_SECTOR_GROUPS) > $(1)/mor_sector.txt; sector=$$?; cat $(1)/mor_sector.txt; \
+    python3 scripts/spare_survey.py report --level mor_top --def $(5) --spef $(6) --liberty $(SLOW_LIB) \
+      $(foreach lef,$(CHECK_LEF_FILES) $(8),--lef $(lef)) --slacks $(1)/slacks.txt --report $(1)/mor_top_flops.txt \
+      $(SURVEY_TOP_GROUPS) > $(1)/mor_top.txt; top=$$?; cat $(1)/mor_top.txt; \
+    [ $$sector -eq 0 ] && [ $$top -eq 0 ]; }; }
+
+.PHONY: spare-survey
+spare-survey:
+	$(call need,$(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) $(REV2_SECTOR_FINAL)/6_final.v $(REACH_TOP_DEF) \
+	  $(REACH_TOP_SPEF) $(REV2_TOP_RESULTS)/6_final.v $(REACH_TOP_LEFS) $(SRAM_LIB))
+	$(call need,$(REACH_BEFORE_SECTOR_DEF) $(REACH_BEFORE_SECTOR_SPEF) $(ECO_SECTOR_FINAL)/6_final.v \
+	  $(REACH_BEFORE_TOP_DEF) $(REACH_BEFORE_TOP_SPEF) $(TOP_ECO_RESULTS)/6_final.v $(REACH_BEFORE_TOP_LEFS))
+	rm -rf $(SURVEY) && mkdir -p $(SURVEY)
+	@echo "== release 2.0"
+	$(call survey_run,$(SURVEY)/rev2,$(REACH_SECTOR_DEF),$(REACH_SECTOR_SPEF),$(REV2_SECTOR_FINAL)/6_final.v,$(REACH_TOP_DEF),$(REACH_TOP_SPEF),$(REV2_TOP_RESULTS)/6_final.v,$(REACH_TOP_LEFS))
+	@echo "== release 1.0, rank ECO: the rule at the pins must fail at both levels"
+	! $(call survey_run,$(SURVEY)/before,$(REACH_BEFORE_SECTOR_DEF),$(REACH_BEFORE_SECTOR_SPEF),$(ECO_SECTOR_FINAL)/6_final.v,$(REACH_BEFORE_TOP_DEF),$(REACH_BEFORE_TOP_SPEF),$(TOP_ECO_RESULTS)/6_final.v,$(REACH_BEFORE_TOP_LEFS)) \
+	  > $(SURVEY)/before.log 2>&1
+	grep -qE "^FAIL  mor_sector: ([0-9]+) of \1 flip-flops out of reach, measured at the pins$$" $(SURVEY)/before/mor_sector.txt
+	grep -qE "^FAIL  mor_top: ([0-9]+) of \1 flip-flops out of reach, measured at the pins$$" $(SURVEY)/before/mor_top.txt
+	@echo "spare-survey: the rule at the pins passes on release 2.0 and fails on release 1.0, as it must"
+
+# The rule's estimate of the added load against the extraction, net by net,
+# on the register nets that the release 1.1 what-if tapped (make rev2-metal
+# first). The bad case raises one tapped net by 5 fF.
+TAPS = $(CHECKS)/spare_taps
+spare_taps_run = python3 scripts/spare_taps.py --start-def $(REV2_METAL_START:.odb=.def) \
+  --start-spef $(REV2_METAL_SPEF) --def $(REV2_METAL_FINAL)/6_final.def --spef $(1) --liberty $(SLOW_LIB) \
+  $(foreach lef,$(CHECK_LEF_FILES),--lef $(lef)) --report $(2)
+
+.PHONY: rev2-metal-taps
+rev2-metal-taps:
+	$(call need,$(REV2_METAL_START:.odb=.def) $(REV2_METAL_SPEF) $(REV2_METAL_FINAL)/6_final.def \
+	  $(REV2_METAL_FINAL)/6_final_slow.spef)
+	rm -rf $(TAPS) && mkdir -p $(TAPS)
+	$(call spare_taps_run,$(REV2_METAL_FINAL)/6_final_slow.spef,$(TAPS)/taps.txt) > $(TAPS)/summary.txt; \
+	  status=$$?; cat $(TAPS)/summary.txt; exit $$status
+	python3 tests/cases/spare_taps_bad/raise_net.py $(REV2_METAL_FINAL)/6_final_slow.spef $(TAPS)/bad.spef
+	! $(call spare_taps_run,$(TAPS)/bad.spef,$(TAPS)/bad.txt) > $(TAPS)/bad.log
+	grep -qE "^FAIL  spare_taps: 1 of [0-9]+ estimates fall short" $(TAPS)/bad.log
+	grep -qE "^  short  c6_pattern\[19\]:" $(TAPS)/bad.log
+	@echo "rev2-metal-taps: the comparison failed on the raised net, as it must"

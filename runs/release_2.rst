@@ -53,7 +53,7 @@ of release 1.0 hold no buffer of drive 4 and the top has no spares, so
 every flip-flop of both levels is out of reach (without the buffer, 1,204
 of the partition's 2,303 would still be). On release 2.0 the check
 passes at both levels: 0 of 2,314 partition flip-flops and 0 of 4,245 top
-flip-flops out of reach (121 and 264 qualifying clusters).
+flip-flops out of reach (111 and 264 qualifying clusters).
 
 The worst slacks equal those of the record runs to the picosecond, and
 each record check passed against ``runs/signoff.csv``:

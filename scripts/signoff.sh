@@ -56,7 +56,8 @@ step eco-targets make eco-targets-check
 
 # Release 2.0: spares at both levels and rule 7 in the partition's base
 # layers, on the rank ECO's databases, each level signed off with its own
-# configuration, the same own checks, and the spare reach before and after.
+# configuration, the same own checks, and the spare reach before and after,
+# by the plan's rule and measured at the pins with the review's figures.
 step rev2-sector-build make THREADS="$threads" rev2-sector rev2-sector-views rev2-sector-timing
 step rev2-sector-signoff signoff run signoff/mor_sector_rev2.toml -j "$threads" $release
 step rev2-top-build make THREADS="$threads" rev2-top rev2-top-timing rev2-top-views
@@ -67,6 +68,7 @@ step rev2-flat-timing make rev2-flat-timing
 step rev2-targets make rev2-targets-check
 step spare-reach make spare-reach
 step spare-reach-before make spare-reach-before
+step spare-survey make spare-survey
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"
