@@ -387,11 +387,19 @@ of the interface specification as changed for release 1.1, and that section.
        they are out of its scope.
      - ``make spare-reach`` with pin distances, and the electrical check of
        the routed what-if compared net by net with the rule's prediction
-     - open in part: the routed what-if passes the electrical check, and on
-       its 32 single-tap register nets the rule's estimate was at most
-       0.8 fF below the extracted increase (run ``mor_sector_rev2_metal``);
-       the check stays centre to centre with the mean route ratio, and the
-       rule covers transition only
+     - open in part: ``make spare-survey`` measures the rule from each
+       register's output pin to the nearest input pin of each gate, and it
+       passes at both levels (least margin 1.0 um and 10.1 um) and fails
+       on release 1.0; ``make rev2-metal-taps`` compares the rule's
+       estimate with the extraction on the what-if's 40 tapped nets (at
+       most 0.8 fF low) and gives 0.271 fF per um at the 90th percentile,
+       at which 1 partition flip-flop would be out of reach. With every
+       register net at its limit, 6 partition registers (5 starting the
+       rank ECO's paths) would miss setup at ss in flat timing (worst -0.211 ns, flow's
+       extraction); with their reach cut to keep setup, every flip-flop
+       still has two clusters (run ``spare_survey``). The plan's rule stays
+       at the mean ratio, covers transition only, and no gate outputs of
+       cycles 5 and 6 are in its scope
    * - R20-3
      - A later change in lane form at the east output lanes (a second
        gating of the lanes like rule 7) needs one AND-capable gate per lane
@@ -417,7 +425,10 @@ of the interface specification as changed for release 1.1, and that section.
        electrical and equivalence checks
      - open: the rule gives reach, not capacity, so a lane-wide change is
        not planned for; the inventory lists the flip-flops in reach of each
-       cluster (``doc/spare_inventory.rst``)
+       cluster (``doc/spare_inventory.rst``). Measured: 67 of the 112 lane
+       registers could each take a distinct free AND within 100 um of the D
+       pin (45 within 50 um; 8 on release 1.0), with the other groups in
+       run ``spare_survey``; no common-cluster check
    * - R20-4
      - A change at the register port that adds a written configuration bit
        needs a flip-flop on cfg_clk (20 MHz, asynchronous) with the port's
@@ -554,4 +565,9 @@ of the interface specification as changed for release 1.1, and that section.
        clusters that each register counts
      - open in part: a cluster's distance is that of its farthest gate, so
        spread counts against reach; each level counts its own clusters and
-       a free gate must drive nothing; interleaving is not checked
+       a free gate must drive nothing. Measured (run ``spare_survey``): 27
+       of 123 partition clusters and 2 of 264 top clusters spread over
+       20 um, 24 and 20 pairs of boxes overlap, and with overlapping
+       clusters counted as one, 18 partition and 55 top flip-flops have
+       fewer than two in reach (61 and 57 with the 20 um box as well); the
+       plan's rule does not count them so, and no cluster was added

@@ -261,6 +261,16 @@ that the inventory lists within reach of every register that it reads, and
 should check the new nets' transition at ss before routing. Spare
 flip-flops have no reset and stand outside the scan chains.
 
+The reach rule bounds transition, not setup. With every register output
+net loaded to its limit, six partition registers would miss setup at ss
+in flat timing: ``link_data[64]``, ``[65]``, ``[80]``, ``[141]``,
+``[150]`` and ``c1_words[225]`` (worst -0.211 ns on the flow's
+extraction). A tap on one of them should stay within the shorter reach that
+``make spare-survey`` lists for it (``setup_reach_um``); every flip-flop
+keeps two clusters within that reach. The same run measures the cover at
+the pins, under the review's stricter cluster readings and for the
+capacity of register groups (run ``spare_survey``).
+
 Release 1.1 (a survivor whose station pattern is 0000 gives no result)
 could not be made in metal on release 1.0, because the partition's 12
 clusters were too far from the 40 registers that it reads (run

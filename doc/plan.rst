@@ -703,7 +703,10 @@ capacitance of its loads. ``C_pin`` is the largest input of the spare
 kinds that a change taps (4.46 fF, the ``inv_2`` input). A new wire is
 taken as 0.2 fF per um of route and 1.25 um of route per um of
 half-perimeter, as the routed release 1.1 attempts showed. Distances are
-half-perimeters between cell centres.
+half-perimeters between cell centres. ``make spare-survey`` measures the
+same rule from the register's output pin to the nearest input pin of each
+spare gate as well, and gives the cover under the review's stricter
+readings (run ``spare_survey``).
 
 .. list-table:: Load limits and reach by flip-flop kind, rank ECO databases
    :header-rows: 1

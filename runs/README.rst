@@ -285,3 +285,17 @@ macro's typical-only model and are estimates. Each run's record is the
      - 0
      - as in runs ``release_1``, ``mor_sector_rev2_signoff_1`` and
        ``mor_top_rev2_signoff_1``
+   * - ``spare_survey``
+     - databases of 60d117f, scripts of 8bca4fc
+     - both levels, release 2.0 (and release 1.0 as the bad case)
+     - ``make spare-survey`` and ``make rev2-metal-taps``: the reach rule
+       measured at the pins passes at both levels and fails on release
+       1.0; the rule's estimate is at most 0.8 fF low on the what-if's 40
+       tapped nets; review findings R20-2, R20-3 and R20-9 measured
+     - +0.256 flat (flow's extraction); -0.211 with every register net at
+       its limit
+     -
+     - not measured
+     - not run
+     - not run
+     -

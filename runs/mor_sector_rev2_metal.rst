@@ -95,8 +95,10 @@ against the increase of the net's load between the two extracted
 databases. The estimate was at most 0.8 fF low (``c6_pattern[7]``, 29.9 fF
 estimated, 30.7 fF extracted) and 5.8 fF high on average, and every
 net stayed at least 3.8 fF under the rule's limit of 48.0 fF
-(``c6_pattern[19]`` took 44.1 fF). The check was made once by a scratch script on these two databases
-and is not part of the project.
+(``c6_pattern[19]`` took 44.1 fF). The check was first made by a scratch
+script on these two databases; ``make rev2-metal-taps`` now makes it as a
+project check over all 40 tapped register nets, with the same result
+(run ``spare_survey``).
 
 Not run
 -------
@@ -106,8 +108,10 @@ the top were not run on the what-if. A first comparison of the stage's own
 register-net estimate read up to 4.4 fF low on short branches
 (``c6_pattern[10]``, 13.1 fF estimated against 17.3 fF extracted); the
 reach rule's comparison above, made later on the same databases, found that
-rule's estimate at most 0.8 fF low, and the two comparisons were not
-reconciled. The spares' ``buf_4`` relays, which the stage may
+rule's estimate at most 0.8 fF low. The two comparisons were not
+reconciled: on the flow's extraction ``c6_pattern[10]`` went from 7.0 fF
+to 14.4 fF, and the source of the 17.3 fF is not known (run
+``spare_survey``). The spares' ``buf_4`` relays, which the stage may
 use, were not needed here and so were never routed.
 
 Repeated in a clean clone

@@ -52,7 +52,7 @@ orange), load-split buffers (green) and flip-flops (blue) in the partition
 | Rule 7 | a survivor with pattern 0000 gives no result | not made | made: 112 lane registers, equivalence with the release 2.0 RTL passes | `mor_sector_rev2_signoff_1` |
 | Latency and throughput | 16 cycles, one crossing every 2 cycles | met | met | testbench, both levels |
 | Testbenches crossed | the rank ECO's bench fails on the 2.0 RTL, the 2.0 bench passes on it, and the reverse | | met (6 result mismatches; 17 mismatches and 3 lane errors) | `make eco2-bench-cross`, in CI |
-| Spare reach | two qualifying clusters within every flip-flop's reach | 2,303 and 4,210 flip-flops out of reach | none out of reach (111 and 264 new clusters) | `mor_rev2` (`make spare-reach`) |
+| Spare reach | two qualifying clusters within every flip-flop's reach | 2,303 and 4,210 flip-flops out of reach | none out of reach (111 and 264 new clusters), from cell centres and from the pins | `mor_rev2` (`make spare-reach`), `spare_survey` (`make spare-survey`) |
 | Cells added | at most 1,400 partition, 2,400 top (plan) | | 1,092 partition (142 removed), 2,186 top, none moved | sign-off runs above |
 | Clock skew at ss, IR drop | as release 1.0 | partition 0.221 ns, top 0.204 ns; 0.008%, 0.247% | partition 0.213 ns, top 0.207 ns; 0.008%, 0.247% | same |
 | Mask list against the rank ECO | base layers change | | base and metal layers of both levels (`doc/integration.rst`) | `mor_rev2` (`make rev2-mask-list`) |
@@ -154,11 +154,17 @@ Closed:
 
 Open, with nothing listed in `signoff/pending`:
 
-- the spare reach is a rule on distance and transition: it measures from
-  cell centres with a mean route ratio, bounds no capacity (a change at
-  every lane register would need far more gates than the clusters near the
-  lanes hold), and says nothing of the setup time that a tap costs
-  (findings R20-2, R20-3 and R20-9 in `doc/design_review.rst`);
+- the spare reach is a rule on distance and transition with a mean wire
+  per um (findings R20-2, R20-3 and R20-9 in `doc/design_review.rst`).
+  Measured at the pins it passes at both levels, but run `spare_survey`
+  (`make spare-survey`) shows what it leaves out: at the what-if's
+  90th-percentile wire one partition flip-flop is out of reach; with a
+  full-reach tap six partition registers, five of them on the rank ECO's
+  paths, would miss setup at ss (each keeps two clusters within the
+  shorter reach that setup allows); with overlapping clusters counted as
+  one, 18 partition and 55 top flip-flops have fewer than two; and a change
+  at every lane register would find a distinct free AND within 100 um for
+  67 of the 112;
 - spare flip-flops have no reset and stand outside the scan chains, and
   only 11 of the partition's 56 planned ones found a free-running clock
   leaf within 15 um (R20-4, R20-6);
@@ -214,9 +220,12 @@ and release 2.0 included, runs the whole sign-off with the release bars on
 the six configurations (`mor_sector`, `mor_top`, `mor_sector_eco`,
 `mor_top_eco`, `mor_sector_rev2`, `mor_top_rev2`) and the project's own
 checks on the three databases of each level, with the spare reach of
-release 2.0 and of release 1.0 (68 minutes with 8 threads, run `release_2`). The release 1.1 stages (`make
-eco2-sector-map` on release 1.0, `make rev2-metal` and `make
-rev2-metal-signoff` on release 2.0's spares) are not part of it. `make
+release 2.0 and of release 1.0 by the plan's rule and at the pins (`make
+spare-reach`, `make spare-reach-before`, `make spare-survey`; 68 minutes
+with 8 threads, run `release_2`, before the survey was added). The
+release 1.1 stages (`make eco2-sector-map` on release 1.0, `make
+rev2-metal`, `make rev2-metal-signoff` and `make rev2-metal-taps` on
+release 2.0's spares) are not part of it. `make
 sram-margins` and `make extraction-compare` read the sign-off's parasitics,
 so they run after it. `make handoff`, after it, collects the GDS, LEF,
 Liberty per corner, netlist, SPEF per corner, SDC by mode and the timing
