@@ -47,7 +47,13 @@ In the mode ``shift`` both clock ports carry the 25 MHz scan clock in phase.
 
 Each reset is released through a two-stage synchronizer of its own clock, so
 the logic behind it leaves reset at the second or third rising edge after the
-port rises. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4
+port rises. The link framing follows two register stages later. When
+``rst_n`` rises at least 1 ns before a rising edge of ``clk``, counted as the
+first, the link cycle sampled at the fourth rising edge is the first that the
+core frames; a strobe in a link cycle sampled at an earlier edge is ignored,
+so it starts no crossing and sets no framing error. When ``rst_n`` rises
+less than 1 ns before an edge, the first framed link cycle is the one sampled
+at the fourth or the fifth edge counted from that one. The minimum lengths are 4 ``clk`` cycles for ``rst_n`` and 4
 ``cfg_clk`` cycles for ``cfg_rst_n``. ``test_mode`` may change only while
 ``rst_n`` is low, and ``rst_n`` must have been low for at least two rising
 edges of ``clk`` before the change and stay low for at least two after it.
