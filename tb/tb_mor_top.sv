@@ -208,7 +208,7 @@ module tb_mor_top;
   int fall_posedges = 0;
   realtime clk_rise_time = 0;
   int cfg_posedges = 0;
-  int core_active_from = 1 << 30;
+  int framed_from_edge = 1 << 30;
   realtime rst_rise_time = 0;
   realtime rst_fall_time = 0;
   realtime cfg_edge_time = 0;
@@ -335,6 +335,7 @@ module tb_mor_top;
   bit sector_sweep_taken = 1'b0;
   int last_strobe_cycle = -1;
   int frame_inject_cycle = -1;
+  int stray_strobe_cycle = -1;
 
   // workload figures
   bit measure = 1'b0;
@@ -357,12 +358,16 @@ module tb_mor_top;
     frame_error_expected = 1'b0;
     frame_state = Unframed;
     pending_valid = 1'b0;
-    core_active_from = 1 << 30;
+    framed_from_edge = 1 << 30;
   end
 
+  // The core frames from the link cycle sampled at the fourth rising edge of
+  // clk after rst_n rises. A release less than 1 ns before an edge may give
+  // the fifth, so the runs release there only under regular strobes, which
+  // give the same frame errors either way.
   always @(posedge rst_n) begin
     rst_rise_time = $realtime;
-    core_active_from = cycle + 4;
+    framed_from_edge = posedges + 4;
     pause_set_cycle = cycle + 4;
   end
 
@@ -484,7 +489,7 @@ module tb_mor_top;
   // framing tracker, the bench's own copy of the framing table
   function automatic void track_frame(bit strobe, int index);
     bit error;
-    if (!rst_n || cycle < core_active_from) begin
+    if (!rst_n || posedges + 1 < framed_from_edge) begin
       frame_state = Unframed;
       pending_valid = 1'b0;
       return;
@@ -584,6 +589,8 @@ module tb_mor_top;
           filler_phase = 1'b0;
         end
         filler_phase = !filler_phase;
+        // unlike inject_early, a stray strobe leaves the filler's frame as it is
+        if (cycle == stray_strobe_cycle) strobe = 1'b1;
       end
       // a crossing that the bench knows will be refused carries valid junk
       if (strobe || frame_state == ExpectBeat0)
@@ -1383,6 +1390,33 @@ module tb_mor_top;
     rst_n = 1'b1;
   endtask
 
+  // First framed link cycle after a later reset. rst_n rises just after a
+  // falling edge of clk in a cycle without a strobe, about half a period
+  // before the first rising edge, so the filler strobes at the second, fourth
+  // and sixth edges. A stray strobe at the third edge must be ignored, and a
+  // strobe missing at the sixth must set FRAME_ERROR. The core stays paused.
+  task automatic first_framed_edge();
+    logic [31:0] rdata;
+    int released;
+
+    core_reset_at_phase(1'b0, 0.0);
+    stray_strobe_cycle = cycle + 2;
+    wait_cycles(8);
+    reg_read(AddrStatus, rdata);
+    if (rdata[2] !== 1'b0)
+      fail("STATUS.FRAME_ERROR set by strobes at the third and fourth clk edges after rst_n rose: a link cycle before the fourth edge was framed");
+
+    core_reset_at_phase(1'b0, 0.0);
+    released = cycle;
+    frame_inject_cycle = released + 5;
+    wait_cycles(8);
+    if (frame_event_cycle != released + 5) fail("bench: the strobe missing after the reset gave no frame error at the sixth edge");
+    reg_read(AddrStatus, rdata);
+    if (rdata[2] !== 1'b1)
+      fail("STATUS.FRAME_ERROR clear after a strobe at the fourth clk edge after rst_n rose and none at the sixth: the fourth edge's link cycle was not framed");
+    reg_write(AddrStatus, 32'h4);
+  endtask
+
   task automatic run_framing();
     int paused;
     set_cfg_period(21.0);
@@ -1402,6 +1436,7 @@ module tb_mor_top;
         status_check(paused);
       end
     end
+    first_framed_edge();
 
     // misplaced strobes
     for (int number = 1; number < case_count; number++) begin

@@ -175,10 +175,12 @@ Open, with nothing listed in `signoff/pending`:
   (`doc/integration.rst`), and the top's DRC takes the partitions and SRAMs
   as black boxes;
 - hold margins at ff are thin at both levels (+0.078 to +0.095 ns);
-- six mutants of the top-level draw survive, within the bars. The testbench
-  lists why the ports cannot show them (`tb/README.rst`); one of them, a reset
-  synchronizer released an edge early, could be caught if the interface gave
-  the first link beat accepted after a reset;
+- five mutants of the top-level draw survive, within the bars (27 of 30 and
+  18 of 20 control mutants caught at `mor_top` and `mor_top_rev2`). The
+  testbench lists why the ports cannot show them (`tb/README.rst`). A sixth,
+  a reset synchronizer released an edge early, is caught since the
+  interface gives the first link cycle framed after a reset and the
+  framing run checks it;
 - the rank path of the ECO takes about 11 ns at ss, longer than the plan's
   estimate, and leaves +0.525 ns (+0.535 ns in release 2.0);
 - the reset ports' budgets count from the tree's mean arrival while their
