@@ -299,3 +299,16 @@ macro's typical-only model and are estimates. Each run's record is the
      - not run
      - not run
      -
+   * - ``release_2_repeat``
+     - 33c3214
+     - both levels, frozen, rank ECO and release 2.0
+     - ``make signoff`` from a clean clone, with the spare survey: SIGNOFF
+       PASS with the release bars at all six configurations, every own
+       check passes (27 steps), spare reach and the survey's rule at the
+       pins pass on release 2.0 and fail on release 1.0
+     - +0.947, +1.282, +0.525, +1.282, +0.535, +1.281
+     - 0
+     - +0.084, +0.095, +0.080, +0.095, +0.079, +0.095 (ff)
+     - none
+     - 0
+     - as in run ``release_2``

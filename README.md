@@ -37,7 +37,12 @@ same clone built the release 2.0 set. The figures below come from the
 record runs of release 2.0 (`mor_sector_rev2_signoff_1`,
 `mor_top_rev2_signoff_1`, with `--record`, on the working build of commit
 34e4521; later commits add only the release 1.1 what-if stage, the
-hand-off of the release 2.0 set and documents) and from run `mor_rev2`; run `release_2` gave the same slacks to the picosecond.
+hand-off of the release 2.0 set and documents) and from run `mor_rev2`;
+run `release_2` gave the same slacks to the picosecond. A second clean
+clone, of commit 33c3214 (run `release_2_repeat`), whose layouts come from
+the same sources and which adds the spare survey, gave SIGNOFF PASS at the
+six configurations again, all 27 steps of `make signoff` passing, with the
+same slacks.
 
 <img src="runs/mor_sector_rev2_spares.png" alt="partition spares" width="450"> <img src="runs/mor_top_rev2_spares.png" alt="top spares" width="260">
 
@@ -213,9 +218,9 @@ frozen, ECO and release 1.1 testbenches on their RTLs, takes the partition
 through placement with its floorplan, constraint and equivalence checks,
 checks that the mask-list comparison fails on a changed poly shape and on a
 base revision without a base change, runs early sign-off at both levels and
-compares the ECO's cones with the routed partition. It took 11.1 minutes
-in a clean clone of commit eb58c43 with 6 threads, beside run `release_2`
-(17.8 minutes at commit 9a7f641 on an earlier machine).
+compares the ECO's cones with the routed partition. It took 11.3 minutes
+in a clean clone of commit 33c3214, beside run `release_2_repeat` (11.1
+minutes at commit eb58c43 beside run `release_2`).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO
 and release 2.0 included, runs the whole sign-off with the release bars on
@@ -223,8 +228,9 @@ the six configurations (`mor_sector`, `mor_top`, `mor_sector_eco`,
 `mor_top_eco`, `mor_sector_rev2`, `mor_top_rev2`) and the project's own
 checks on the three databases of each level, with the spare reach of
 release 2.0 and of release 1.0 by the plan's rule and at the pins (`make
-spare-reach`, `make spare-reach-before`, `make spare-survey`; 68 minutes
-with 8 threads, run `release_2`, before the survey was added). The
+spare-reach`, `make spare-reach-before`, `make spare-survey`; 77 minutes
+with 8 threads in a clean clone of commit 33c3214, run
+`release_2_repeat`, with the same slacks as run `release_2`). The
 release 1.1 stages (`make eco2-sector-map` on release 1.0, `make
 rev2-metal`, `make rev2-metal-signoff` and `make rev2-metal-taps` on
 release 2.0's spares) are not part of it. `make
