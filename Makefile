@@ -146,6 +146,7 @@ include tools/rev2.mk
 include tools/rev2_metal.mk
 include tools/rev21.mk
 include tools/rev3.mk
+include tools/rev4.mk
 include flow/mask_list.mk
 include flow/spare_reach.mk
 

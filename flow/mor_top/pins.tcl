@@ -128,8 +128,11 @@ foreach entry [lsort -real -index 1 $aims] {
 }
 
 # east edge: results, centred on the die's middle, four tracks apart
+# (MOR_EAST_PIN_TRACKS sets another spacing)
 set east [list res_first res_valid {*}[bus_bits res_crossing 11 0] {*}[bus_bits res_data 127 0]]
-set east_span [expr {[llength $east] * 4 * 0.68}]
+set east_tracks 4
+if {[info exists ::env(MOR_EAST_PIN_TRACKS)]} { set east_tracks $::env(MOR_EAST_PIN_TRACKS) }
+set east_span [expr {[llength $east] * $east_tracks * 0.68}]
 set middle [expr {($::pin(top) + $::pin(bottom)) / 2}]
 spread_pins east $east [expr {$middle + $east_span / 2}] [expr {$middle - $east_span / 2}]
 

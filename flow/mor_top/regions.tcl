@@ -77,12 +77,19 @@ proc make_region {name box instances} {
 # middle channel overflowed. A corridor of 40 um stays free between the
 # SRAMs and the sort. It carries the address wires of lane 3 north and south
 # to the east pins of port 1 of copy B, which face the sort, and holds their
-# buffers.
-set corridor [expr {round(40.0 * $dbu)}]
+# buffers. Release 4.0's narrower strip sets its own corridor and takes
+# the band over the whole SRAM column (MOR_EAST_CORRIDOR, MOR_EAST_BAND).
+set corridor_um 40.0
+if {[info exists ::env(MOR_EAST_CORRIDOR)]} { set corridor_um $::env(MOR_EAST_CORRIDOR) }
+set corridor [expr {round($corridor_um * $dbu)}]
 lassign [macro_box *u_lookup0.u_sram_b*] row0_x0 row0_y0 row0_x1 row0_y1
 lassign [macro_box *u_lookup3.u_sram_b*] row3_x0 row3_y0 row3_x1 row3_y1
 set band_bottom [expr {($row3_y0 + $row3_y1) / 2}]
 set band_top [expr {($row0_y0 + $row0_y1) / 2}]
+if {[info exists ::env(MOR_EAST_BAND)] && $::env(MOR_EAST_BAND) eq "column"} {
+  set band_bottom $row3_y0
+  set band_top $row0_y1
+}
 make_region east_strip [list [expr {$row0_x1 + $corridor}] $band_bottom [$core xMax] $band_top] [members {u_sort.* u_result.*}]
 
 # north strip
