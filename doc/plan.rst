@@ -1346,3 +1346,438 @@ hold at ff +0.097 ns, +0.089 ns and +0.095 ns (runs
 ``mor_sector_rev3_signoff_1`` and ``mor_top_rev3_signoff_1``). Over the
 traffic alone the savings are 4% in the partition and 8% at the top
 (run ``mor_rev3``).
+
+Release 4.0: the top in a smaller outline
+-----------------------------------------
+
+Release 4.0 lays release 3.0's top out again in a smaller outline. The
+partition is release 3.0's as released (its GDS, LEF, Liberty and netlist
+from the ``mor_sector_rev3`` build), placed four times and not laid out
+again. The top starts from release 3.0's synthesized netlist, so its
+function, latency and throughput are release 3.0's, and release 3.0's
+testbench is release 4.0's with no patch. The outline and the pin positions
+change, while every pin keeps its edge and its place in the order along
+it. Releases 1.0 to 3.0 stay buildable and signed off.
+
+The target is the top's die area at most 85% of release 3.0's
+4,730,000 um2, that is 4,020,500 um2. The top's own cells must stay within
+release 3.0's 9.38 mW on the workload run at tt, and every other target of
+the specification holds as in release 3.0.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's own cells take 272,961 um2, 13% of the core outside the
+macros. The table splits the routed release 3.0 top into strips from west
+to east and gives the cells in each and the routed wire on each layer
+against the strip's tracks over the die's full height (``make
+rev4-outline``, which reads release 3.0's final DEF). Fill, decap and tap
+cells are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Cells (um2)
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - link strip
+     - 30.36
+     - 7,321
+     - 8%
+     - 19%
+     - 17%
+     - 22%
+     - 0%
+   * - partition column
+     - 707.48
+     - 5,736
+     - 1%
+     - 0%
+     - 1%
+     - 0%
+     - 2%
+   * - gap
+     - 100.28
+     - 13,624
+     - 6%
+     - 21%
+     - 9%
+     - 24%
+     - 1%
+   * - SRAM column A with its row channels
+     - 455.30
+     - 19,477
+     - 6%
+     - 1%
+     - 7%
+     - 0%
+     - 28%
+   * - column channel
+     - 70.02
+     - 17,270
+     - 7%
+     - 22%
+     - 7%
+     - 25%
+     - 3%
+   * - SRAM column B with its row channels
+     - 455.30
+     - 11,861
+     - 5%
+     - 1%
+     - 6%
+     - 0%
+     - 24%
+   * - corridor
+     - 40.00
+     - 8,616
+     - 5%
+     - 30%
+     - 7%
+     - 30%
+     - 3%
+   * - east strip
+     - 341.26
+     - 189,055
+     - 15%
+     - 28%
+     - 20%
+     - 27%
+     - 0%
+
+The east strip holds 69% of the top's own cells: 84,326 um2 of flip-flops,
+68,772 um2 of logic, 19,854 um2 of inverters and 15,302 um2 of buffers.
+In release 3.0 they fill 35% of their region, the band between the middles
+of the northmost and the southmost SRAM rows. The lanes cross the SRAMs on
+met5 alone, and the gap and the column channel carry the partitions'
+outputs up and down to the channels on met2 and met4.
+
+Two parts of the die cannot shrink. The SRAM column sets the height: four
+rows of 446.46 um, one per sector beside its partition, with channels that
+carry four lanes each and margins that carry two. The partition stack is
+only 1,537 um tall, so in any outline with one SRAM row per sector beside
+its partition about 370,000 um2 above and below the partitions stay free,
+9% of the target area. The area therefore comes out of the widths east of
+the partitions, out of the row channels and out of the margins.
+
+Outline
+~~~~~~~
+
+Release 4.0's die is 1,956 by 2,055 um, 4,019,580 um2, 84.98% of release
+3.0's. Its core runs from (5.52, 5.44) to (1950.20, 2048.16) um.
+``make rev4-outline`` adds the figures up.
+
+.. list-table:: Width, west to east (um)
+   :header-rows: 1
+
+   * - Part
+     - Release 3.0
+     - Release 4.0
+   * - core margin
+     - 5.52
+     - 5.52
+   * - link strip
+     - 25
+     - 20
+   * - partition
+     - 707.48
+     - 707.48
+   * - gap to copy A
+     - 100
+     - 65
+   * - SRAM copy A
+     - 455.30
+     - 455.30
+   * - column channel
+     - 70
+     - 55
+   * - SRAM copy B
+     - 455.30
+     - 455.30
+   * - corridor
+     - 40
+     - 20
+   * - east strip
+     - 335.5
+     - 166.6
+   * - core margin
+     - 5.80
+     - 5.80
+   * - die
+     - 2,200
+     - 1,956
+
+.. list-table:: Height, south to north (um)
+   :header-rows: 1
+
+   * - Part
+     - Release 3.0
+     - Release 4.0
+   * - core margin
+     - 5.44
+     - 5.44
+   * - below row 3
+     - 45.70
+     - 18.10
+   * - four SRAM rows
+     - 4 x 446.46
+     - 4 x 446.46
+   * - channels, rows 2-3, 1-2, 0-1
+     - 71.04, 112.44, 71.04
+     - 71.04, 77.94, 71.04
+   * - above row 0
+     - 51.86
+     - 18.76
+   * - core margin
+     - 6.64
+     - 6.84
+   * - die
+     - 2,150
+     - 2,055
+
+Each figure was set from the placed trials below.
+
+- The link strip holds 7,321 um2 of link buffers, 24% of it at 20 um. At
+  17 um (trial 5) the met4 strap with its via stacks left the link wires
+  no way to the partitions' west pins, and global routing overflowed by
+  48,920 tracks over the partitions.
+- The gap carries the partitions' outputs north and south to their
+  channels, the clock trunk and the reset and scan enable trees. At 55 um
+  it overflowed on met2 and met4 beside partitions 0 and 1 (trial 2); at
+  65 um it stays clean.
+- The column channel is 55 um. Its overflow sits at the junction with the
+  middle channel, at 55 and at 60 um alike.
+- Each row channel holds four lanes: port 0 of the row above it and port 1
+  of the row below, with their address buffers, payload delay registers
+  and capture registers. At 57.24 um the channels overflowed along their
+  length (trials 3 and 4). At 71.04 um they stay clean but for the
+  junctions. The middle channel gets one grid step more, 77.94 um, because
+  partitions 1 and 2 both face it (release 3.0 gave it 112.44 um).
+- The margins above row 0 and below row 3 hold two lanes each. Rows there
+  must be at least 14 um tall beside the 2.5 um halo to get taps. At
+  16.04 um above row 0 (trial 7) the rows had none, and row 0's port 1
+  capture registers stood beside the SRAMs, more than 100 um from their
+  dout pins, with five pins over the 27.6 fF limit. The core height is
+  chosen so that the 6.9 um grid of the row tops leaves 18.76 and 18.10 um.
+- The corridor keeps lane 3's address wires to copy B's east pins. It
+  showed no overflow at 30 or at 20 um.
+- The east strip gets the rest, 166.6 um. The sort and result region spans
+  the whole SRAM column (``MOR_EAST_BAND=column``), 166.6 by 2,005.86 um,
+  and release 3.0's cells fill 56.6% of it. Its wires cross it north and
+  south as the sectors' lists merge, so its overflow sits in bands across
+  the middle rows, where the merged lists meet.
+
+The top's cells then fill 21.6% of the core outside the macros and their
+halos (1,265,044 um2), and the placed design 74% of the core with the
+macros counted. Global routing's capacity falls from 1,626,101 to
+1,219,090 tracks (met1 318,000, met2 315,000, met3 223,000, met4 216,000,
+met5 148,000), and its demand stays at about 366,000 (trial 10).
+
+Pins
+~~~~
+
+Every pin keeps its edge and its place in the order. The pin script is
+release 1.0's: link pins face the partition pins that they feed, the
+result pins are centred on the east edge, the register port spreads over
+the partitions' width on the north edge, and clock, reset and test enter
+at the south in the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Needed on met3
+     - Span
+   * - west
+     - 1,077, two tracks apart
+     - 1,465 um
+     - the partition stack, 1,537 um
+   * - east
+     - 142, eight tracks apart (release 3.0: four)
+     - 773 um
+     - 2,043 um
+   * - north
+     - 85, two tracks apart
+     - 116 um
+     - the partitions' width, 707 um
+   * - south
+     - 28
+     - 38 um
+     - 1,945 um
+
+The west edge is as long as the partition stack needs: the link pins span
+the stack as before, 1.36 um apart at the least. The result pins are
+spread over twice release 3.0's span, so that the wires from the result
+registers leave the narrower strip over more rows (trial 2). At twelve
+tracks (trial 6) the wires that ran north and south to the outer pins
+overflowed the strip's vertical layers, so eight tracks stay.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 3.0's form: met1 rails, met4 straps over the top's
+own cells, met5 straps across the die fed at their west and east ends. The
+met4 straps stand 108.56 um apart, twice release 3.0's pitch, because each
+strap pair with its via stacks takes met2, met3 and met4 tracks that the
+denser east strip needs. The first trial, with straps at 54.28 um,
+overflowed by 2,942 tracks across the east strip. The met5 pitch stays
+54.4 um.
+
+Release 3.0's top dropped 0.232% of the supply. Doubling the met4 pitch
+doubles the current in each met4 strap and the length of rail that each
+strap feeds, which at most quadruples the drop below met5. The met5
+straps are 11% shorter. The estimate is therefore under 0.93%, within the
+top's 2% share, and sign-off measures it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's tree builder with release 3.0's settings
+for the new floorplan. The trunk's span (the die's half perimeter) falls
+from 4,350 to 4,011 um, so the free-running trunk, 2.49 mW in release 3.0,
+is estimated at 2.3 mW. The tree is balanced to the partitions: their
+clock pins lie on their west edges, and their views give about 2.2 ns of
+insertion delay at ss, so the top's registers are clocked 2.2 ns after the
+partition pins. The tree's latency at ss therefore follows the branch to
+the partitions' pins, which runs through the partition channels and the
+link strip, and it varied from 3.55 to 4.54 ns between the trials
+(release 3.0: 3.64). The port budgets follow the tree, so a later tree
+takes the same time from the test-mode reset paths, whose bound counts
+from the port (trial 8 missed it by 0.240 ns in shift mode). The flow
+therefore repairs setup to 0.2 ns in hand (``SETUP_SLACK_MARGIN``) in
+release 4.0. A builder option that kept the tree to clock buffers put it
+1.5 ns later still, so it is not used. Skew is bounded by the builder's
+0.15 ns target as before.
+
+Margins kept
+~~~~~~~~~~~~
+
+Release 3.0 signed off with +1.962 ns of setup at ss and +0.089 ns of hold
+at ff at the top, and +0.539 and +0.095 ns flat across both levels.
+Release 4.0 keeps at least +1.0 ns of setup at the top. It gives up to
+0.96 ns of release 3.0's setup margin away, because the denser east strip
+puts the sort's compare chains into a region at 57% and the later tree
+(above) moves the port budgets. The flat setup path lies inside the
+partition, which does not change, so the flat margin stays +0.5 ns or
+more. Hold keeps the flow's 0.1 ns target at ff, so at least +0.08 ns at
+the top and flat, release 3.0's figures less the difference between the
+flow's estimate and extraction.
+
+Spares
+~~~~~~
+
+The top takes spares by release 2.0's reach rule, scripts and anchors on
+its new routed database, as in release 3.0. With release 3.0's clock gates
+every last-level net of ``clk`` at the new top also drives clock gates, so
+no spare flip-flop finds a net of its own, and the spare step removes the
+planned spare flip-flops instead of stopping (``REV2_ALLOW_NO_LEAF``). The
+partition's spares are release 3.0's. ``make rev4-spare-reach`` must pass
+at the top, and the layout record gives the free clusters in the east
+strip against release 2.1's change of 113 gates in 41 clusters.
+
+Flow
+~~~~
+
+``tools/rev4.mk`` runs the flow's stages for the top into
+``build/mor_top_rev4/`` with the settings in ``flow/mor_rev4/rules.mk``,
+from release 3.0's synthesized netlist, around release 3.0's partition
+views, scan chains and GDS, with release 3.0's repair of the design rules
+at the end of global routing. The outline's figures are options of the
+frozen flow's floorplan, pin, region and grid scripts
+(``MOR_EAST_CORRIDOR``, ``MOR_EAST_BAND``, ``MOR_EAST_PIN_TRACKS``,
+``MOR_MET4_PITCH``), whose defaults give release 1.0 to 3.0's layouts, so
+that those stay as they were. The spare step, GDS, timing and views follow
+as in release 3.0.
+
+Tests
+~~~~~
+
+The locked testbench, model and vectors are release 3.0's, with no patch.
+Sign-off runs them on release 3.0's RTL and on the new final netlist, and
+proves the netlist equal to release 3.0's RTL. Its ``[frozen]`` table
+compares the ports and the pin order with release 3.0's final DEF. The
+scan shift through every chain, the four-state run, flat timing across
+both levels at ss and ff in both modes, the targets check and the spare
+reach run on the release 4.0 database.
+
+Placed trials
+~~~~~~~~~~~~~
+
+Each trial ran the flow to global routing at 8 threads. Overflow is the
+global router's, in tracks over its adjusted capacity; its routability
+check passed trial 7 and detailed routing then ended clean. Timing is the
+flow's extraction after detailed routing, where a trial went that far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Die (um)
+     - Change
+     - Overflow
+     - Outcome
+   * - 1
+     - 1,960 x 2,044
+     - channels 57/71/57, gap 70, column channel 50, corridor 30,
+       east strip 155.6, release 3.0's grid and pins
+     - 2,942
+     - east strip overflowed across its middle rows; gap clean
+   * - 2
+     - 1,972 x 2,037
+     - gap 55, column channel 55, link strip 20, met4 at 108.56 um,
+       result pins eight tracks apart
+     - 443
+     - east strip nearly clean; gap overflowed beside partitions 0 and 1
+   * - 3
+     - 1,980 x 2,030
+     - gap 65, column channel 60
+     - 421
+     - gap clean; row channels 2-3 overflowed along their length
+   * - 4
+     - 1,980 x 2,030
+     - channels 57/78/64
+     - 607
+     - channels 0-1 and 2-3 still overflowed
+   * - 5
+     - 1,950 x 2,061
+     - channels 71/85/71, link strip 17, corridor 20
+     - 48,920
+     - link wires could not reach the partitions
+   * - 6
+     - 1,957 x 2,054
+     - channels 71/78/71, link strip 20, result pins twelve tracks apart
+     - 595
+     - channels clean; east strip overflowed north and south
+   * - 7
+     - 1,957 x 2,054
+     - column channel 55, result pins eight tracks apart
+     - 303
+     - routed clean; setup +1.288 ns, hold +0.071 ns; five dout pins
+       over 27.6 fF above row 0 (16.04 um margin, no rows)
+   * - 8
+     - 1,953 x 2,058
+     - channels 71/71/71, margins about 21 um
+     - 391
+     - routed clean; shift-mode reset path -0.240 ns behind a tree at
+       4.86 ns at ss
+   * - 9
+     - 1,953 x 2,058
+     - tree kept to clock buffers
+     - not routed
+     - tree latency 5.89 ns, 1.5 ns later than trial 8
+   * - 10
+     - 1,956 x 2,055
+     - channels 71/78/71, margins 18.76 and 18.10 um, setup repaired to
+       0.2 ns
+     - 238
+     - routed clean; setup +1.324 ns, hold +0.088 ns, no pin over a limit
+
+Trial 10 is release 4.0's outline. Every trial reached the area target, and
+none showed room to shrink further: the east strip, the row channels and
+the gap each overflowed when narrowed by one step.
