@@ -972,3 +972,175 @@ had not run.
        ss and ff (+0.539 ns setup, +0.095 ns hold) and the drop is 0.23%
        at the top and 0.008% in the partition (runs
        ``mor_sector_rev3_signoff_1``, ``mor_top_rev3_signoff_1``)
+
+Release 4.0 review
+------------------
+
+The plan's section on release 4.0 was worked through with the
+requirements, the interface specification and the plan's earlier sections
+at hand. The cases rest on the section's trial records and on what the
+chosen trial (trial 10) left: the logs of its clock tree and global route
+stages, its timing reports by mode and corner with the flow's extraction,
+and its congestion picture. Release 3.0's routed top, its flow timing and
+the sign-off report of the release 3.0 top, with its per-instance power and
+IR results, were read as the reference. Two things were run:
+``make rev4-outline``, and a global route of release 3.0's routed top on a
+copy with its signal wires removed and the flow's layer adjustments. The
+release 4.0 top was being rebuilt, so no sign-off, flat timing, power or IR
+analysis of release 4.0 was run, and the trial's detailed route and DRC
+results were not at hand. Timing figures that touch the SRAMs are
+estimates, because the SRAM has only a typical-corner model.
+
+These cases were worked through with no fault found:
+
+- West edge. The 1,077 link pins, two met3 tracks (1.36 um) apart, need
+  1,464.7 um and take 1,539.5 um as release 3.0's layout places them
+  (R40-4), well within the 2,055 um edge. Each pin stands 0 to 26.5 um
+  north of the partition pin that it feeds, which the 20 um link strip
+  bridges, and trial 10's picture shows no overflow in the link strip or
+  between the partitions.
+- SRAM read and gather. In trial 10 the read from ``u_lookup2.u_sram_b``
+  to ``u_lookup2.capture[85]`` keeps +4.416 ns at tt and +4.780 ns at ff
+  with 14 fF on ``dout0[4]``. At ss the worst path of the whole top is the
+  sort's compare chain at +1.324 ns (``u_sort.beat1[5][22]`` to
+  ``u_sort.sector_list[1][46]``), so the half-cycle read and the gather into
+  the 166.6 um strip keep at least that. The SRAM figures are estimates.
+- IR drop. Release 3.0's drop is set by met5 and the SRAMs, 0.232% at an
+  SRAM's centre against 0.115% (VDD) and 0.126% (VSS) at worst in the east
+  strip. Release 3.0's east-strip cells draw 4.15 mW on the workload. Put
+  into the 166.6 um strip, they give a met1 rail fed from one met4 strap
+  over 100 um a drop under 0.01%, so neither the 108.56 um pitch nor the
+  denser cells can take the top near its 2% share. The section's bound of
+  0.93% leaves the density out but still holds.
+- Hold. Trial 10 keeps +0.088 ns at ff (``u_result.res_data[39]`` into a
+  scan input of ``u_sort``), within the section's +0.08 ns. The case of
+  R30-1 came back at global routing, where a hold buffer drove
+  ``u_lookup0.payload[29]`` at 2.04 ns of slew and 0.11 pF, and release
+  3.0's last repair of slew and capacitance cleared it with 8 buffers in 7
+  nets. The cost of the hold buffers is in R40-2. The trial's reports carry
+  no slew or capacitance section, so the section's "no pin over a limit"
+  was not checked, and flat hold was not run.
+- Channels between partitions. Trial 10's picture shows channels of about
+  28 um (10 pixels of 2.8 um), and the outline report takes 30.00 um
+  against release 3.0's 29.92 um, both within the specification's 30 um.
+- Register port. The 85 north pins need 116 um of the 707 um over the
+  partitions, the strip north of partition 0 is about 250 um tall, and
+  trial 10 keeps +21.4 ns of setup from ``cfg_req`` at ss and +0.113 ns of
+  hold at the ``cfg_wdata`` inputs at ff, with the ``cfg_clk`` registers
+  within 4 ps of each other.
+- Release 4.0's outline. The widths add to 1,956.00 um and the heights to
+  2,055.00 um, the four row tops (470.00, 987.50, 1,511.90 and
+  2,029.40 um) stand 0.8 um above multiples of 6.9 um, and the die of
+  4,019,580 um2 is 84.98% of 4,730,000 um2, 920 um2 under the target. The
+  section's 21.6%, 56.6%, 74% and about 370,000 um2 (367,872 um2) check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R40-1
+     - Trial 10 is clean in global routing only with wires off the routing
+       tracks. On its tracks the router had 1,114,619 tracks after the 20%
+       adjustments (met4 142,589), and after eight passes 3,735 tracks were
+       still over on 2,999 gcell edges (3,781 and 3,739 in the two passes
+       before). It then counted met3, met4 and met5 at their minimum pitch
+       rather than their tracks, 5%, 51% and 16% more (1,219,090 in all),
+       and came down to the table's 238, or 264 after the repairs later in
+       the same stage. The global route of release 3.0's routed top stays
+       on its tracks, 1,626,089 tracks (the section's 1,626,101), and ends
+       1 track over. So the section's fall from 1,626,101 to 1,219,090
+       compares track capacity with off-track capacity. On the tracks the
+       fall is 31%, while met4 carries 72,404 tracks of trial 10's wire
+       against 41,509 in release 3.0. The picture also shows the column
+       channel over capacity beside row 2 from the middle channel down to
+       about 550 um, not only at the junction, and the log puts the
+       tightest gcell at 133% at (1,228 to 1,256, 745 to 773) um. The
+       table does not say on which basis the other trials were read.
+     - moderate
+     - State that the outline needs wires off the track grid on met3 to
+       met5, read every trial on one basis and give both figures for trial
+       10. The detailed route and the sign-off must show the off-track
+       wires legal over the whole die. If detailed routing needs the
+       tracks, the column channel and its junctions need room that the
+       area target does not leave (920 um2, less than one more site
+       column of 945 um2), and the outline is open again.
+     - a global route of the trial 10 placement kept to its tracks (layout
+       run), and the routing, DRC and antenna checks of the ``mor_top_rev4``
+       sign-off
+     - open
+   * - R40-2
+     - The own-power target fails at release 3.0's own figure. Release
+       3.0's top signed off at 9.381 mW, above the section's 9.38 mW, so a
+       release 4.0 that draws what release 3.0 draws fails. The section's
+       one estimate is the free-running trunk scaled by the half perimeter,
+       2.49 to 2.3 mW. Trial 10 points the other way. Its repair inserted
+       1,248 hold buffers after the clock tree and 2,313 at global routing,
+       against 668 at release 3.0's global routing and 477 left in release
+       3.0's final layout. After the clock tree hold was already at
+       +0.032 ns, and at global routing it reached +0.034 ns with 108
+       buffers, so about 3,450 buffers served the repair's 0.1 ns margin
+       alone. At release 3.0's 0.068 uW a hold buffer on the workload,
+       3,000 more take about 0.2 mW, as much as the trunk estimate saves.
+       The tree is also later, 4.260 ns mean at ss against 3.766 ns in
+       release 3.0 by the flow's extraction, so a shorter trunk is not
+       shown. No trial has a power figure.
+     - moderate
+     - Give the target as release 3.0's signed-off 9.381 mW, or with a
+       stated tolerance, and measure the workload power of the chosen
+       trial, hold buffers and tree counted, before the outline is fixed.
+       If it is over, the hold margin at global routing is the first place
+       to look, because most of its buffers serve the margin and not a
+       violation, and the section's +0.08 ns of hold is then restated.
+     - power check of the ``mor_top_rev4`` sign-off against its own-power
+       goal, and a workload power run on the trial 10 database
+     - open
+   * - R40-3
+     - The clock figures do not match the trial. The section bounds skew by
+       the builder's 0.15 ns target. In trial 10 at ss the ``clk``
+       registers arrive from 4.025 to 4.433 ns, 0.41 ns apart, within
+       ``u_lookup2`` alone from 4.159 to 4.433 ns, and the builder's own
+       report after the tree puts them 0.59 ns apart with derates. The port
+       registers lie 0.184 ns apart at ss (0.120 ns at tt, 0.084 ns at ff)
+       and the result registers 0.111 ns, within the sign-off's 0.5 ns, so
+       no limit is broken. The latency range of 3.55 to 4.54 ns leaves out
+       trials 8 (4.86 ns) and 9 (5.89 ns), trial 9 is 1.03 ns and not
+       1.5 ns later than trial 8, and release 3.0's 3.64 ns matches neither
+       its flow (3.766 ns mean) nor its sign-off (3.706 ns). The
+       partitions' views give 2.08 ns from pin to registers in trial 10,
+       not 2.2 ns.
+     - minor
+     - Replace the 0.15 ns bound with the measured spread and port skew at
+       each corner, and correct the latency figures from the trial
+       records.
+     - clock checks of the ``mor_top_rev4`` sign-off (port skew at every
+       corner, clock slew at tt)
+     - open
+   * - R40-4
+     - Outline and pin figures. The release 3.0 width column adds to
+       2,199.90 um. Release 3.0's layout has a link strip of 24.84 um, a
+       gap of 100.28 um, a column channel of 70.02 um and an east strip of
+       335.46 um, which add to 2,200.00 um. The west edge needs more than
+       the pin table says. In release 3.0's layout, made by the same pin
+       script, each sector's 269 link pins take 364.5 um against the
+       partition's 361.76 um, and the edge's pins span 1,539.5 um, from
+       11.9 um above the stack's south end to 14.6 um past its north end.
+       The margins do not meet the section's own rule of rows at least
+       14 um tall beside the halo. The halos reach up to 2,031.90 um above
+       row 0 and down to 21.04 um below row 3, and rows on the 2.72 um grid
+       from 5.44 um leave five rows, 13.6 um, in each margin. Six rows
+       would need a margin of at least 18.82 um. The east strip's four
+       kinds of cell add to 188,254 um2, not 189,055 um2.
+     - minor
+     - Correct the release 3.0 column, the west pin figures and the east
+       strip's breakdown. State the margin rule as five whole rows clear of
+       the halo, which trial 10 had, so that the targets check can hold
+       it.
+     - ``make rev4-outline`` and the targets check on the release 4.0
+       database
+     - open
