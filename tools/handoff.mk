@@ -20,9 +20,9 @@ $(TOP_VIEWS_DIR)/mor_top.lef $(TOP_VIEWS_DIR)/mor_top_slow.lib $(TOP_VIEWS_DIR)/
 top-views: $(TOP_VIEWS_DIR)/mor_top.lef
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, before and after
-# the ECO and for releases 2.0, 2.1 and 3.0, with the timing reports by mode and corner and the sign-off's IR
-# reports, which a run of make signoff leaves in build/signoff; for release 3.0 also the sign-off's power
-# table and its breakdown by part
+# the ECO and for releases 2.0 to 4.0, with the timing reports by mode and corner and the sign-off's IR
+# reports, which a run of make signoff leaves in build/signoff; for releases 3.0 and 4.0 also the
+# sign-off's power table and its breakdown by part
 # $(1) folder, $(2) level, $(3) GDS, $(4) netlist, $(5) views folder,
 # $(6) timing folder, $(7) sign-off report folder
 handoff_level = mkdir -p $(1)/reports && \
@@ -39,7 +39,7 @@ handoff_level = mkdir -p $(1)/reports && \
 handoff: sector-gds sector-views sector-final-timing top-gds top-views top-final-timing \
     eco-sector eco-sector-views eco-sector-timing eco-top eco-top-timing eco-top-views \
     rev2-sector rev2-sector-views rev2-sector-timing rev2-top rev2-top-timing rev2-top-views \
-    rev21-top rev21-top-timing rev21-top-views rev3 rev3-top-views
+    rev21-top rev21-top-timing rev21-top-views rev3 rev3-top-views rev4
 	rm -rf $(HANDOFF)
 	$(call handoff_level,$(HANDOFF)/frozen/mor_sector,mor_sector,$(SECTOR_FINAL_GDS),$(SECTOR_FINAL_NETLIST),$(SECTOR_VIEWS),$(BUILD)/mor_sector/final_timing,$(BUILD)/signoff/mor_sector)
 	$(call handoff_level,$(HANDOFF)/frozen/mor_top,mor_top,$(TOP_FINAL_GDS),$(TOP_FINAL_NETLIST),$(TOP_VIEWS_DIR),$(BUILD)/mor_top/final_timing,$(BUILD)/signoff/mor_top)
@@ -57,4 +57,10 @@ handoff: sector-gds sector-views sector-final-timing top-gds top-views top-final
 	    --netlist $(BUILD)/$${level}_rev3/final/6_final.v --report $(BUILD)/signoff/$${level}_rev3/report.json \
 	    > $(HANDOFF)/rev3/$$level/reports/power_by_part.txt || exit 1; \
 	done
+	$(call handoff_level,$(HANDOFF)/rev4/mor_top,mor_top,$(REV4_FINAL)/6_final.gds,$(REV4_FINAL)/6_final.v,$(REV4_TOP_VIEWS),$(REV4_TIMING),$(BUILD)/signoff/mor_top_rev4)
+	echo "The partition of release 4.0 is release 3.0's, in ../../rev3/mor_sector." > $(HANDOFF)/rev4/mor_sector.txt
+	cp $(BUILD)/signoff/mor_top_rev4/power/instances.tsv $(HANDOFF)/rev4/mor_top/reports/power_instances.tsv
+	python3 scripts/power_breakdown.py --table $(BUILD)/signoff/mor_top_rev4/power/instances.tsv \
+	  --netlist $(REV4_FINAL)/6_final.v --report $(BUILD)/signoff/mor_top_rev4/report.json \
+	  > $(HANDOFF)/rev4/mor_top/reports/power_by_part.txt
 	find $(HANDOFF) -type f | sort

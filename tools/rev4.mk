@@ -49,7 +49,7 @@ $(REV4_STEPS)/1_spares.odb: $(REV4_BASE)/6_final.def $(REV4_PLAN) flow/mor_rev2/
 	$(call rev2_step,mor_top,$(REV4_SPARES_FLOW),flow/mor_rev2/spares.tcl,\
 	  MOR_SECTOR_VIEWS=$(CURDIR)/$(REV3_SECTOR_VIEWS) \
 	  REV2_START=$(CURDIR)/$(REV4_BASE)/6_final.odb REV2_PLAN=$(CURDIR)/$(REV4_PLAN) \
-	  REV2_CLOCK_PORTS="$(REV2_TOP_CLOCKS)" REV2_CLOCK_STUB_UM=$(REV2_CLOCK_STUB_UM) REV2_ALLOW_NO_LEAF=1 \
+	  REV2_CLOCK_PORTS="$(REV2_TOP_CLOCKS)" REV2_CLOCK_STUB_UM=$(REV2_CLOCK_STUB_UM) \
 	  REV2_FILL=$(CURDIR)/$(@D)/1_spares.fill REV2_LIST=$(CURDIR)/$(@D)/1_spares.cells \
 	  REV2_NETS=$(CURDIR)/$(@D)/1_spares.nets REV2_DATABASE=$(CURDIR)/$@)
 
