@@ -400,7 +400,8 @@ flat-timing-bad:
 # sign-off reports and the flat timing results
 SIGNOFF_SECTOR_REPORT ?= $(BUILD)/signoff/mor_sector/report.json
 SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/mor_top/report.json
-targets_run = python3 scripts/check_targets.py $(foreach lef,$(CHECK_LEF_FILES) $(SRAM_LEF) $(2),--lef $(lef)) $(1)
+TARGETS_OPTIONS ?=
+targets_run = python3 scripts/check_targets.py $(foreach lef,$(CHECK_LEF_FILES) $(SRAM_LEF) $(2),--lef $(lef)) $(TARGETS_OPTIONS) $(1)
 
 .PHONY: targets-check targets-check-bad
 targets-check:
@@ -509,3 +510,25 @@ rev3-targets-check:
 	$(MAKE) --no-print-directory $(REV3_CHECK_VARS) targets-check
 rev3-spare-reach:
 	$(MAKE) --no-print-directory $(REV3_REACH_VARS) spare-reach
+
+# the same checks on the release 4.0 top around release 3.0's partition
+REV4_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev4 CHECK_TOP_RESULTS=$(REV4_FINAL) \
+  CHECK_SECTOR_NETLIST=$(REV3_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_SPEED.spef \
+  SCAN_SECTOR_CHAINS=$(REV3_BASE_SECTOR)/scan_chains.txt \
+  TARGETS_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev3/report.json \
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev4/report.json TARGETS_OPTIONS="--west-strip $(REV4_WEST_STRIP)"
+REV4_REACH_VARS := CHECKS=$(BUILD)/checks_rev4 REACH_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def \
+  REACH_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_slow.spef REACH_TOP_DEF=$(REV4_FINAL)/6_final.def \
+  REACH_TOP_SPEF=$(REV4_FINAL)/6_final_slow.spef REACH_TOP_LEFS="$(SRAM_LEF) $(REV3_SECTOR_VIEWS)/mor_sector.lef"
+
+.PHONY: rev4-scan-sim rev4-four-state rev4-flat-timing rev4-targets-check rev4-spare-reach
+rev4-scan-sim:
+	$(MAKE) --no-print-directory $(REV4_CHECK_VARS) scan-sim
+rev4-four-state:
+	$(MAKE) --no-print-directory $(REV4_CHECK_VARS) four-state
+rev4-flat-timing:
+	$(MAKE) --no-print-directory $(REV4_CHECK_VARS) flat-timing
+rev4-targets-check:
+	$(MAKE) --no-print-directory $(REV4_CHECK_VARS) targets-check
+rev4-spare-reach:
+	$(MAKE) --no-print-directory $(REV4_REACH_VARS) spare-reach

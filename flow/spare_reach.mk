@@ -49,14 +49,19 @@ spare-reach-before:
 	grep -qE "^FAIL  mor_top: ([0-9]+) of \1 flip-flops out of reach$$" $(REACH_BEFORE)/mor_top.txt
 	@echo "spare-reach-before: the check failed on release 1.0, as it must"
 
-# The spare inventory of release 2.0 for the integration notes. The page is
-# committed with this generator.
+# The spare inventory of the newest release for the integration notes:
+# release 3.0's partition and release 4.0's top. The page is committed with
+# this generator.
+INVENTORY_SECTOR := $(BUILD)/mor_sector_rev3/final/6_final.def $(BUILD)/mor_sector_rev3/final/6_final_slow.spef
+INVENTORY_TOP := $(BUILD)/mor_top_rev4/final/6_final.def $(BUILD)/mor_top_rev4/final/6_final_slow.spef
+INVENTORY_TOP_LEFS := $(SRAM_LEF) $(BUILD)/mor_sector_rev3/views/mor_sector.lef
+
 .PHONY: spare-inventory
 spare-inventory:
-	$(call need,$(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) $(REACH_TOP_DEF) $(REACH_TOP_SPEF) $(REACH_TOP_LEFS))
-	python3 scripts/spare_inventory.py --level mor_sector $(REACH_SECTOR_DEF) $(REACH_SECTOR_SPEF) \
-	  --level mor_top $(REACH_TOP_DEF) $(REACH_TOP_SPEF) --liberty $(SLOW_LIB) \
-	  $(foreach lef,$(CHECK_LEF_FILES) $(REACH_TOP_LEFS),--lef $(lef)) --out doc/spare_inventory.rst
+	$(call need,$(INVENTORY_SECTOR) $(INVENTORY_TOP) $(INVENTORY_TOP_LEFS))
+	python3 scripts/spare_inventory.py --release "release 4.0 (release 3.0's partition)" \
+	  --level mor_sector $(INVENTORY_SECTOR) --level mor_top $(INVENTORY_TOP) --liberty $(SLOW_LIB) \
+	  $(foreach lef,$(CHECK_LEF_FILES) $(INVENTORY_TOP_LEFS),--lef $(lef)) --out doc/spare_inventory.rst
 
 # The reach rule measured from the register's output pin, with the review's
 # measurements of the cover (scripts/spare_survey.py): the wire per um at the

@@ -52,7 +52,7 @@ def check_pins(failures, level, design, sides):
     failures.check(count > 0 and not wrong_layer, f"{level}: pins on {PIN_LAYER} {wrong_layer[:5]}")
 
 
-def check_top_floorplan(failures, design, sizes):
+def check_top_floorplan(failures, design, sizes, west_strip):
     components = design["components"]
     partitions = sorted((name, c) for name, c in components.items() if c[0] == "mor_sector")
     failures.check(len(partitions) == 4, f"mor_top: {len(partitions)} partitions placed")
@@ -67,9 +67,9 @@ def check_top_floorplan(failures, design, sizes):
         return
     core_x = min(row[0] for row in design["rows"])
     for name, (_, _, x, _, _) in partitions:
-        failures.check(abs(x - core_x - WEST_STRIP_UM) <= 1.0,
+        failures.check(abs(x - core_x - west_strip) <= 1.0,
                        f"mor_top: {name} {x - core_x:.2f} um from the core's west edge "
-                       f"({x:.2f} um from the die's), against {WEST_STRIP_UM:.0f}")
+                       f"({x:.2f} um from the die's), against {west_strip:.0f}")
 
     # sector 0 northmost, and the channels between neighbours
     order = [name for name, _ in sorted(partitions, key=lambda p: -p[1][3])]
@@ -169,6 +169,8 @@ def main():
     parser.add_argument("--sector-report", required=True, help="sign-off report.json of the partition")
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
     parser.add_argument("--flat", required=True, help="folder of the flat timing results")
+    parser.add_argument("--west-strip", type=float, default=WEST_STRIP_UM,
+                        help="the top's link strip in um (release 4.0: 20)")
     args = parser.parse_args()
 
     for path in [args.sector_config, args.sector_netlist, args.sector_def, args.top_def] + args.lef:
@@ -192,7 +194,7 @@ def main():
     # top: floorplan, pins, SRAMs
     top = read_def(args.top_def)
     top["rows"] = read_rows(args.top_def)
-    check_top_floorplan(failures, top, sizes)
+    check_top_floorplan(failures, top, sizes, args.west_strip)
     check_pins(failures, "mor_top", top, TOP_PINS)
 
     # sign-off figures and flat timing

@@ -61,6 +61,11 @@ step rev3-sector-function signoff run signoff/mor_sector_rev3.toml --only lock,d
 step rev3-top-function signoff run signoff/mor_top_rev3.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_mor_top_rev3"
 step rev3-bad-cases make power-breakdown-bad clock-picture-bad
 
+# release 4.0: its configuration against the lock and the design, and the
+# congestion picture's bad case
+step rev4-top-design signoff run signoff/mor_top_rev4.toml --only lock,design --out "$logs/signoff_mor_top_rev4"
+step rev4-bad-cases make congestion-picture-bad targets-check-bad
+
 # partition flow through placement, its constraints, floorplan and proof
 step sector-place make sector-place sector-timing
 step constraints make constraints-check constraints-check-bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS, the ECO and releases 2.0 and 2.1 included, runs the
+# Rebuilds both levels to GDS, the ECO and releases 2.0 to 4.0 included, runs the
 # sign-off command on each and the project's own checks, and ends with the
 # count of steps passed and failed.
 set -u
@@ -94,6 +94,16 @@ step rev3-four-state make rev3-four-state
 step rev3-flat-timing make rev3-flat-timing
 step rev3-targets make rev3-targets-check
 step rev3-spare-reach make rev3-spare-reach
+# Release 4.0: the top laid out again in a smaller outline around release
+# 3.0's partition, signed off with its own configuration, with the same own
+# checks and the spare reach.
+step rev4-top-build make THREADS="$threads" rev4-top rev4-top-timing rev4-top-views
+step rev4-top-signoff signoff run signoff/mor_top_rev4.toml -j "$threads" $release
+step rev4-scan-shift make rev4-scan-sim
+step rev4-four-state make rev4-four-state
+step rev4-flat-timing make rev4-flat-timing
+step rev4-targets make rev4-targets-check
+step rev4-spare-reach make rev4-spare-reach
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"

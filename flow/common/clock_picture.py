@@ -15,7 +15,7 @@ import spare_survey  # noqa: E402
 
 CLOCK_PORTS = ("clk", "cfg_clk")
 GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkinvlp|bufinv|clkdlybuf4s\d+)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkinv|inv|clkinvlp|bufinv|clkdlybuf4s\d+)_\d+$")
 
 # layer, colour, size in pixels (of a mark, or the width of a line) and
 # the colour's name in the legend

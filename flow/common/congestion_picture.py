@@ -56,8 +56,9 @@ def main():
 
     report = open(args.report).read()
     entries = re.findall(r"congestion:(-?\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
-    if report.strip() and not entries:
-        fail("the congestion report has entries that were not read")
+    listed = report.count("violation type:")
+    if len(entries) != listed:
+        fail(f"{listed - len(entries)} of the report's {listed} entries were not read")
 
     scale = args.width / die[2]
     height = int(round(die[3] * scale))

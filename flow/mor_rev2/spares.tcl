@@ -78,8 +78,8 @@ proc free_running_leaves {port} {
       set output [$stage getFirstOutput]
       if {$output eq "NULL"} break
       set master [[$output getInst] getMaster]
-      if {![regexp {__(clk)?(buf|inv)_\d+$} [$master getName] -> clock kind]} break
-      if {$kind eq "inv"} { incr inversions }
+      if {![regexp {__(clkbuf|buf|bufbuf|clkinv|inv)_\d+$} [$master getName] -> kind]} break
+      if {[string match *inv $kind]} { incr inversions }
       set stage [[[$output getInst] findITerm A] getNet]
       if {$stage eq "NULL"} break
     }
@@ -177,16 +177,12 @@ puts [format "largest move of a spare from its cluster's place: %.1f um" [expr {
 
 # spare flops on the clock tree, from where they were legalized
 # Every free-running clock of the level is offered, so that a spare beside
-# the register port joins cfg_clk. A clock without such a net stops the step
-# unless REV2_ALLOW_NO_LEAF is set: in release 4.0's top every leaf of clk
-# also drives clock gates, and the spare flip-flops that find no net are
-# removed as elsewhere.
-set allow_no_leaf [expr {[info exists ::env(REV2_ALLOW_NO_LEAF)] && $::env(REV2_ALLOW_NO_LEAF)}]
+# the register port joins cfg_clk.
 set leaves {}
 foreach port $::env(REV2_CLOCK_PORTS) {
   set found [free_running_leaves $port]
   puts "last-level nets of the free-running $port: [llength $found]"
-  if {[llength $flops] && [llength $found] == 0 && !$allow_no_leaf} { error "spares.tcl: no last-level net of $port" }
+  if {[llength $flops] && [llength $found] == 0} { error "spares.tcl: no last-level net of $port" }
   lappend leaves {*}$found
 }
 set stub [expr {round($::env(REV2_CLOCK_STUB_UM) * $dbu)}]

@@ -123,35 +123,48 @@ def main():
     print("(wire use: routed length over the strip's tracks over the full die height)")
     print()
 
-    # new outline
+    # new outline, with the macro placement's snapping: macro origins on
+    # 0.92 um, row tops 0.8 um above multiples of 6.9 um around the core's
+    # middle
     new_die = [float(v) for v in args.die.split()]
     new_core = [float(v) for v in args.core.split()]
     pitches = [float(v) for v in args.row_pitches.split()]
     column_height = sum(pitches) + sram_h
     core_w = new_core[2] - new_core[0]
     core_h = new_core[3] - new_core[1]
-    parts = [("core margin, west", new_core[0]), ("link strip", args.west_strip), ("partition", sector_w),
-             ("gap to copy A", args.gap), ("SRAM copy A", sram_w), ("column channel", args.column_channel),
-             ("SRAM copy B", sram_w), ("corridor", args.corridor)]
-    fixed = sum(width for name, width in parts)
-    east = new_core[2] - fixed
-    parts.append(("east strip", east))
-    parts.append(("core margin, east", new_die[2] - new_core[2]))
-    print("Width, west to east")
+
+    def snap(value, origin, step):
+        return origin + round((value - origin) / step) * step
+
+    sector_left = snap(new_core[0] + args.west_strip, 0, 0.92)
+    column_a = snap(sector_left + sector_w + args.gap, 0, 0.92)
+    column_b = snap(column_a + sram_w + args.column_channel, 0, 0.92)
+    region = column_b + sram_w + args.corridor
+    parts = [("core margin, west", new_core[0]), ("link strip", sector_left - new_core[0]), ("partition", sector_w),
+             ("gap to copy A", column_a - sector_left - sector_w), ("SRAM copy A", sram_w),
+             ("column channel", column_b - column_a - sram_w), ("SRAM copy B", sram_w), ("corridor", args.corridor),
+             ("east strip", new_core[2] - region), ("core margin, east", new_die[2] - new_core[2])]
+    east = new_core[2] - region
+    print("Width, west to east, as placed")
     for name, width in parts:
         print(f"  {name:22s} {width:9.2f}")
     print(f"  {'die width':22s} {sum(width for name, width in parts):9.2f}")
     print()
     channels = [pitch - sram_h for pitch in pitches]
-    outer = (core_h - column_height) / 2
-    heights = [("core margin, south", new_core[1]), ("below row 3", outer), ("SRAM row 3", sram_h),
+    top = snap((new_core[1] + new_core[3]) / 2 + column_height / 2, 0.8, 6.9)
+    bottom = top - column_height
+    halo = 2.5
+    rows_above = int((new_core[3] - top - halo) // 2.72 + 1e-9)
+    rows_below = int((bottom - halo - new_core[1]) // 2.72 + 1e-9)
+    heights = [("core margin, south", new_core[1]), ("below row 3", bottom - new_core[1]), ("SRAM row 3", sram_h),
                ("channel rows 2-3", channels[2]), ("SRAM row 2", sram_h), ("channel rows 1-2", channels[1]),
                ("SRAM row 1", sram_h), ("channel rows 0-1", channels[0]), ("SRAM row 0", sram_h),
-               ("above row 0", outer), ("core margin, north", new_die[3] - new_core[3])]
-    print("Height, south to north (outer margins before snapping to the 6.9 um grid)")
+               ("above row 0", new_core[3] - top), ("core margin, north", new_die[3] - new_core[3])]
+    print("Height, south to north, as placed")
     for name, height in heights:
         print(f"  {name:22s} {height:9.2f}")
     print(f"  {'die height':22s} {sum(height for name, height in heights):9.2f}")
+    print(f"  rows of 2.72 um clear of the {halo} um halo: {rows_below} below row 3, {rows_above} above row 0")
     print()
     die_area = (new_die[2] - new_die[0]) * (new_die[3] - new_die[1])
     old_area = die[2] * die[3]

@@ -68,12 +68,72 @@ $(REV4_PLAN): $(REV4_BASE)/6_final.def $(REV4_BASE)/6_final_slow.spef flow/mor_r
 .PHONY: rev4-plan
 rev4-plan: $(REV4_PLAN)
 
-# the outline added up from its parts, against release 3.0's routed top
+# the outline added up from its parts, against release 3.0's routed top,
+# which it reads as it stands and never rebuilds
 .PHONY: rev4-outline
-rev4-outline: $(REV3_TOP_FINAL)/6_final.def flow/mor_rev4/outline.py
+rev4-outline:
+	$(call need,$(REV3_TOP_FINAL)/6_final.def $(REV4_LEFS))
 	python3 flow/mor_rev4/outline.py --def $(REV3_TOP_FINAL)/6_final.def \
 	  $(addprefix --lef ,$(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(REV4_LEFS)) \
 	  --west-strip $(REV4_WEST_STRIP) --gap $(REV4_GAP) --column-channel $(REV4_COLUMN_CHANNEL) \
 	  --corridor $(REV4_CORRIDOR) --row-pitches "$(REV4_ROW_PITCHES)" --die "$(REV4_DIE)" --core "$(REV4_CORE)" \
 	  --sector-channel $(shell sed -n 's/^export MOR_SECTOR_CHANNEL = //p' flow/mor_top/config.mk) \
 	  --east-pin-tracks $(REV4_EAST_PIN_TRACKS)
+
+# Pictures of release 4.0, drawn from the databases as they stand, as for
+# release 3.0: the placed floorplan, the router's overflow over it, the
+# routed top and its clock network
+REV4_PICTURE_LEFS := $(REV2_LEFS) $(REV4_LEFS)
+
+runs/mor_top_rev4_floorplan.png: flow/mor_top/picture.tcl rev4-force
+	$(call need,$(REV4_BASE)/3_place.def $(REV4_LEFS))
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp IMAGE_DEF=$(REV4_BASE)/3_place.def IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(REV4_PICTURE_LEFS)" openroad -exit -no_init flow/mor_top/picture.tcl > $(REV4)/floorplan_image.log 2>&1 \
+	  || { tail -20 $(REV4)/floorplan_image.log; exit 1; }
+
+runs/mor_top_rev4_congestion.png: flow/common/congestion_picture.py rev4-force
+	$(call need,$(REV4_BASE_FLOW)/reports/sky130hd/mor_top/base/congestion.rpt $(REV4_BASE)/3_place.def $(REV4_LEFS))
+	python3 flow/common/congestion_picture.py --report $(REV4_BASE_FLOW)/reports/sky130hd/mor_top/base/congestion.rpt \
+	  --def $(REV4_BASE)/3_place.def $(addprefix --lef ,$(REV4_LEFS)) --width 700 --png $@
+
+runs/mor_top_rev4_route.png: flow/common/image.tcl rev4-force
+	$(call need,$(REV4_FINAL)/6_final.def $(REV4_LEFS))
+	$(call rev3_route_picture,$(REV4_FINAL)/6_final.def,$(REV4_PICTURE_LEFS),800,$(REV4)/route_image.log)
+
+runs/mor_top_rev4_clock.png: flow/common/clock_picture.py scripts/spare_reach.py scripts/spare_survey.py rev4-force
+	$(call need,$(REV4_FINAL)/6_final.def $(REV4_LEFS))
+	python3 flow/common/clock_picture.py --def $(REV4_FINAL)/6_final.def --liberty $(SLOW_LIB) \
+	  $(addprefix --lef ,$(REV4_PICTURE_LEFS)) --gated --width 900 --png $@
+
+.PHONY: rev4-pictures
+rev4-pictures: runs/mor_top_rev4_floorplan.png runs/mor_top_rev4_congestion.png runs/mor_top_rev4_route.png \
+  runs/mor_top_rev4_clock.png
+
+# The case's second entry has an overflow that is not a number, so the
+# picture must fail and draw nothing.
+CONGESTION_PICTURE_BAD := $(BUILD)/checks/congestion_picture_bad
+
+.PHONY: congestion-picture-bad
+congestion-picture-bad:
+	rm -rf $(CONGESTION_PICTURE_BAD) && mkdir -p $(CONGESTION_PICTURE_BAD)
+	! python3 flow/common/congestion_picture.py --report tests/cases/congestion_picture_bad/congestion.rpt \
+	  --def tests/cases/congestion_picture_bad/small.def --lef tests/cases/congestion_picture_bad/small.lef \
+	  --png $(CONGESTION_PICTURE_BAD)/small.png 2> $(CONGESTION_PICTURE_BAD)/small.txt
+	grep -q "^congestion_picture: 1 of the report's 2 entries were not read$$" $(CONGESTION_PICTURE_BAD)/small.txt
+	[ ! -e $(CONGESTION_PICTURE_BAD)/small.png ]
+	@echo "congestion-picture-bad: the picture failed on the bad case, as it must"
+
+# Power by part of the release 4.0 top beside release 3.0's, and over the
+# workload's traffic alone
+REV4_POWER := $(REV4)/power
+
+.PHONY: rev4-power rev4-traffic-power
+rev4-power:
+	mkdir -p $(REV4_POWER)
+	python3 scripts/power_breakdown.py --table $(BUILD)/signoff/mor_top_rev4/power/instances.tsv \
+	  --netlist $(REV4_FINAL)/6_final.v --report $(BUILD)/signoff/mor_top_rev4/report.json --rst \
+	  > $(REV4_POWER)/mor_top_rev4.rst || { tail -3 $(REV4_POWER)/mor_top_rev4.rst; exit 1; }
+	grep -h -A1 "level's own total" $(REV4_POWER)/mor_top_rev4.rst
+
+rev4-traffic-power:
+	signoff run signoff/mor_top_rev4_traffic.toml --only power -j $(THREADS) --out $(REV4_POWER)/traffic/mor_top_rev4
