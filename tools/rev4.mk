@@ -18,7 +18,12 @@ $(REV4_BASE)/2_floorplan.odb: $(REV4_BASE)/1_synth.odb $(REV4_FLOORPLAN_SCRIPTS)
 $(REV4_BASE)/3_place.odb $(REV4_BASE)/3_place.def &: $(REV4_BASE)/2_floorplan.odb $(REV4_PLACE_SCRIPTS)
 	$(rev4_flow) do-place
 
-REV4_CTS_ARGS := $(TOP_CTS_ARGS)
+# The tree keeps to the families that the tree builder chose for release
+# 3.0's top, clock buffers and inverters. In the new floorplan it chose
+# plain and double buffers by itself (bufbuf_8, buf_12, buf_16), and the
+# free-running tree drew 2.77 mW against release 3.0's 2.43 mW.
+REV4_CTS_ARGS := $(TOP_CTS_ARGS) -buf_list {$(addprefix sky130_fd_sc_hd__clkbuf_,1 2 4 8 16) \
+  $(addprefix sky130_fd_sc_hd__inv_,1 2 4 6 8 12 16)}
 
 $(REV4)/cts.txt: rev4-force
 	mkdir -p $(@D)
