@@ -1073,7 +1073,9 @@ These cases were worked through with no fault found:
      - a global route of the trial 10 placement kept to its tracks (layout
        run), and the routing, DRC and antenna checks of the ``mor_top_rev4``
        sign-off
-     - open
+     - closed: the plan states it and reads every trial on both bases;
+       trial 12 routed clean and its sign-off's DRC, LVS, routing and
+       antenna checks pass (run ``mor_top_rev4_signoff_1``)
    * - R40-2
      - The own-power target fails at release 3.0's own figure. Release
        3.0's top signed off at 9.381 mW, above the section's 9.38 mW, so a
@@ -1099,7 +1101,11 @@ These cases were worked through with no fault found:
        violation, and the section's +0.08 ns of hold is then restated.
      - power check of the ``mor_top_rev4`` sign-off against its own-power
        goal, and a workload power run on the trial 10 database
-     - open
+     - closed: goal 9.381 mW; trial 11 drew 9.686 mW, most of the rise
+       in the tree's plain and double buffers (+0.221 mW in the clock
+       network, +0.025 mW in repair and hold buffers); trial 12 keeps the
+       tree to release 3.0's families and draws 9.379 mW (run
+       ``mor_top_rev4_signoff_1``)
    * - R40-3
      - The clock figures do not match the trial. The section bounds skew by
        the builder's 0.15 ns target. In trial 10 at ss the ``clk``
@@ -1120,7 +1126,8 @@ These cases were worked through with no fault found:
        records.
      - clock checks of the ``mor_top_rev4`` sign-off (port skew at every
        corner, clock slew at tt)
-     - open
+     - closed: corrected in the plan from the trial records, with the
+       measured spread; port skew in the outcome
    * - R40-4
      - Outline and pin figures. The release 3.0 width column adds to
        2,199.90 um. Release 3.0's layout has a link strip of 24.84 um, a
@@ -1143,4 +1150,5 @@ These cases were worked through with no fault found:
        it.
      - ``make rev4-outline`` and the targets check on the release 4.0
        database
-     - open
+     - closed in the plan and ``make rev4-outline`` (as placed); the
+       five-row margin is not held by the targets check, listed open

@@ -9,8 +9,7 @@ Block views
 -----------
 
 ``make handoff`` builds both levels from the sources and collects the views
-in ``build/handoff/``, one folder a level, before the ECO (``frozen``) and
-after it (``eco``).
+in ``build/handoff/``, one folder a set and level.
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +36,106 @@ after it (``eco``).
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The hand-off holds four sets of these views. ``frozen`` is the design as
-closed, with the rank of quality and pT. ``eco`` carries the duplicate rule
-of the ECO (rank by quality, hit layers and the lower phi) in all four
-partitions. ``rev2`` is release 2.0, a base-layer revision of both levels,
-``rev21`` is release 2.1, which changes the top's metal only and takes
-release 2.0's partition, and ``rev3`` is release 3.0, both levels laid out
-again with clock gates for power. The ``rev3`` set also holds the
-sign-off's power table of each level and its breakdown by part. The two sets have the same outlines, pins, pin order, supply
-pins and port timing budgets, so the ECO views replace the frozen ones
-without any change around the block. Inside ``mor_top`` only the partitions
-differ: the top's own cells and wires are those of the frozen layout. Each
-set comes with its timing reports (setup and hold by mode and corner) and
-the static IR reports of its sign-off, and ``make handoff`` needs a run of
-``make signoff`` before it for the latter.
+The hand-off holds six sets of these views. Each set comes with its timing
+reports (setup and hold by mode and corner) and the static IR reports of
+its sign-off, and ``make handoff`` needs a run of ``make signoff`` before it
+for the latter. The table gives what each set changes against the one
+before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Release
+     - Against the set before
+   * - ``frozen``
+     - 1.0
+     - The design as closed, with the rank of quality and pT.
+   * - ``eco``
+     - rank ECO
+     - The partition carries the ECO's duplicate rule (rank by quality, hit
+       layers and the lower phi). Its outline, pins, pin order, supply
+       pins and port budgets are the frozen partition's, so its views
+       replace the frozen ones with no change around the block. Inside
+       ``mor_top`` only the partitions differ: the top's own cells and
+       wires are the frozen layout's.
+   * - ``rev2``
+     - 2.0
+     - A base-layer revision of both levels: spare clusters at both levels
+       and rule 7 in the partition. Outlines, pins, pin order, supply pins
+       and port budgets are unchanged; cells and wires change at both
+       levels.
+   * - ``rev21``
+     - 2.1
+     - The top's metal layers only (the zero-entry rule on spare gates).
+       The partition is release 2.0's (``rev21/mor_sector.txt`` points to
+       it), and the top's base layers, outline and pins are release 2.0's.
+   * - ``rev3``
+     - 3.0
+     - Both levels laid out again from release 3.0's RTL, with clock gates
+       for power. Outlines, pins, pin order and supply pins are release
+       2.0's and 2.1's; every cell and wire inside may differ. The set also
+       holds the sign-off's power table of each level and its breakdown by
+       part.
+   * - ``rev4``
+     - 4.0
+     - The top laid out again in a smaller outline, 1,956 by 2,055 um
+       against 2,200 by 2,150 um, around release 3.0's partition
+       (``rev4/mor_sector.txt`` points to it) and with release 3.0's
+       function. Every pin keeps its edge and its place in the order, but
+       the pins and the supply pins move (section on the release 4.0
+       boundary). The set holds the top's power table and breakdown.
 
 The SRAM has a typical-corner model only. Every timing figure through an
 SRAM, in the views and in the reports, is an estimate carried at the slow
 and fast corners with a 10% derate.
+
+Release 4.0 boundary
+--------------------
+
+Release 4.0's top is 1,956 by 2,055 um (release 3.0: 2,200 by 2,150 um),
+with its core from (5.52, 5.44) to (1950.20, 2048.16) um. Every pin keeps
+its edge, its layer and its place in the order along the edge, and the
+port budgets, the clocks and the modes are release 3.0's, so only the
+positions below change. The figures are read from the final DEF of run
+``mor_top_rev4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 3.0 span (um)
+     - Release 4.0 span (um)
+   * - west
+     - 1,077 link pins, ``sl3_data[255]`` southmost to ``sl0_data[0]``
+       northmost
+     - y 319.26 to 1,858.78
+     - y 270.30 to 1,809.82
+   * - east
+     - 142 result pins, ``res_data[0]`` southmost to ``res_first``
+       northmost, eight tracks apart (release 3.0: four)
+     - y 882.98 to 1,266.50
+     - y 644.30 to 1,411.34
+   * - north
+     - 85 register port pins, ``cfg_rdata[31]`` westmost to
+       ``cfg_wdata[0]`` eastmost
+     - x 34.34 to 733.38
+     - x 30.26 to 729.30
+   * - south
+     - 28 clock, reset and test pins, ``scan_in[0]`` westmost to
+       ``scan_en`` eastmost
+     - x 45.22 to 802.74
+     - x 40.46 to 780.98
+
+The supply enters on met5 at the west and east ends of the top's met5
+straps, at x 0 to 3.4 um and 1,952.6 to 1,956.0 um (release 3.0: to
+2,200 um). The straps keep their pitch of 54.4 um and their offsets: VDD
+at y 19.04 to 2,031.84 um (38 straps, release 3.0: 40), VSS at y 46.24 to
+2,004.64 um (37 straps, release 3.0: 39), 1.6 um wide, each with a pin at
+both ends. The chip's grid must meet these pins where release 3.0's stood
+further out. The partitions inside are release 3.0's, so their views and
+budgets do not change.
 
 Placement and power
 -------------------
@@ -325,8 +406,9 @@ it).
 
 The inventory of every cluster, with its place, free cells, spare
 flip-flop clock and the flip-flops that have it within reach, is generated
-from the release 2.0 databases into ``doc/spare_inventory.rst``
-(``make spare-inventory``). A change should take its gates from a cluster
+for the newest release, release 3.0's partition and release 4.0's top,
+into ``doc/spare_inventory.rst`` (``make spare-inventory``), which names
+the databases that it reads. A change should take its gates from a cluster
 that the inventory lists within reach of every register that it reads, and
 should check the new nets' transition at ss before routing. Spare
 flip-flops have no reset and stand outside the scan chains.
@@ -448,3 +530,16 @@ of the partition's 52 and 3 of the top's 142 planned spare flip-flops found
 a free-running clock leaf within 15 um, because nearly every register now
 sits behind a clock gate. The others were left out. Spare flip-flops still
 have no reset and stand outside the scan chains.
+
+Spares after release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's top takes new spares by the same rule on its new layout:
+234 clusters and two load splits, every gate free, and every flip-flop of
+the top has two qualifying clusters within reach (``make
+rev4-spare-reach``). The partition's spares are release 3.0's. The east
+strip, now 166 um wide over the whole SRAM column, holds 139 of the
+clusters. A change of release 2.1's size (113 gates in 41 clusters) would
+leave 98 of them untouched. Of the top's 117 planned spare flip-flops, 5
+found a free-running clock leaf within 15 um and the others were left
+out.

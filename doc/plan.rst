@@ -1361,8 +1361,8 @@ it. Releases 1.0 to 3.0 stay buildable and signed off.
 
 The target is the top's die area at most 85% of release 3.0's
 4,730,000 um2, that is 4,020,500 um2. The top's own cells must stay within
-release 3.0's 9.38 mW on the workload run at tt, and every other target of
-the specification holds as in release 3.0.
+release 3.0's 9.381 mW on the workload run at tt, and every other target
+of the specification holds as in release 3.0.
 
 Where the area goes
 ~~~~~~~~~~~~~~~~~~~
@@ -1451,7 +1451,8 @@ cells are left out.
      - 0%
 
 The east strip holds 69% of the top's own cells: 84,326 um2 of flip-flops,
-68,772 um2 of logic, 19,854 um2 of inverters and 15,302 um2 of buffers.
+68,772 um2 of logic, 19,854 um2 of inverters, 15,302 um2 of buffers and
+801 um2 of tie cells and clock gates.
 In release 3.0 they fill 35% of their region, the band between the middles
 of the northmost and the southmost SRAM rows. The lanes cross the SRAMs on
 met5 alone, and the gap and the column channel carry the partitions'
@@ -1470,7 +1471,10 @@ Outline
 
 Release 4.0's die is 1,956 by 2,055 um, 4,019,580 um2, 84.98% of release
 3.0's. Its core runs from (5.52, 5.44) to (1950.20, 2048.16) um.
-``make rev4-outline`` adds the figures up.
+``make rev4-outline`` adds the figures up as placed: the settings (link
+strip 20, gap 65, column channel 55, corridor 20 um) are snapped as the
+macro placement snaps them, macro origins to 0.92 um and row tops to
+0.8 um above a multiple of 6.9 um.
 
 .. list-table:: Width, west to east (um)
    :header-rows: 1
@@ -1482,20 +1486,20 @@ Release 4.0's die is 1,956 by 2,055 um, 4,019,580 um2, 84.98% of release
      - 5.52
      - 5.52
    * - link strip
-     - 25
-     - 20
+     - 24.84
+     - 20.24
    * - partition
      - 707.48
      - 707.48
    * - gap to copy A
-     - 100
-     - 65
+     - 100.28
+     - 65.32
    * - SRAM copy A
      - 455.30
      - 455.30
    * - column channel
-     - 70
-     - 55
+     - 70.02
+     - 55.30
    * - SRAM copy B
      - 455.30
      - 455.30
@@ -1503,8 +1507,8 @@ Release 4.0's die is 1,956 by 2,055 um, 4,019,580 um2, 84.98% of release
      - 40
      - 20
    * - east strip
-     - 335.5
-     - 166.6
+     - 335.46
+     - 165.74
    * - core margin
      - 5.80
      - 5.80
@@ -1558,25 +1562,35 @@ Each figure was set from the placed trials below.
   length (trials 3 and 4). At 71.04 um they stay clean but for the
   junctions. The middle channel gets one grid step more, 77.94 um, because
   partitions 1 and 2 both face it (release 3.0 gave it 112.44 um).
-- The margins above row 0 and below row 3 hold two lanes each. Rows there
-  must be at least 14 um tall beside the 2.5 um halo to get taps. At
-  16.04 um above row 0 (trial 7) the rows had none, and row 0's port 1
-  capture registers stood beside the SRAMs, more than 100 um from their
-  dout pins, with five pins over the 27.6 fF limit. The core height is
-  chosen so that the 6.9 um grid of the row tops leaves 18.76 and 18.10 um.
+- The margins above row 0 and below row 3 hold two lanes each. At
+  16.04 um above row 0 (trial 7) four whole rows stood clear of the
+  2.5 um halo, none of them held a cell, and row 0's port 1 capture
+  buffers stood beside the SRAMs, more than 100 um from their dout pins,
+  with five pins over the 27.6 fF limit. With five whole rows (trial 10)
+  they stand right above their pins. The core height is chosen so that the
+  6.9 um grid of the row tops leaves 18.76 and 18.10 um, five rows clear of
+  the halo on each side.
 - The corridor keeps lane 3's address wires to copy B's east pins. It
   showed no overflow at 30 or at 20 um.
-- The east strip gets the rest, 166.6 um. The sort and result region spans
-  the whole SRAM column (``MOR_EAST_BAND=column``), 166.6 by 2,005.86 um,
-  and release 3.0's cells fill 56.6% of it. Its wires cross it north and
+- The east strip gets the rest, 165.74 um. The sort and result region
+  spans the whole SRAM column (``MOR_EAST_BAND=column``), 165.74 by
+  2,005.86 um, and release 3.0's cells would fill 56.9% of it. Its wires cross it north and
   south as the sectors' lists merge, so its overflow sits in bands across
   the middle rows, where the merged lists meet.
 
 The top's cells then fill 21.6% of the core outside the macros and their
 halos (1,265,044 um2), and the placed design 74% of the core with the
-macros counted. Global routing's capacity falls from 1,626,101 to
-1,219,090 tracks (met1 318,000, met2 315,000, met3 223,000, met4 216,000,
-met5 148,000), and its demand stays at about 366,000 (trial 10).
+macros counted. On the routing tracks, global routing's capacity falls by
+31%, from 1,626,089 to 1,114,619 tracks after the 20% adjustments, while
+the demand stays at about 366,000 (trial 10). That is more than the
+tracks can carry: in every trial the global router ended its passes on
+the tracks with overflow (3,735 tracks in trial 10) and then routed met3
+to met5 off the track grid, at the least pitch that their rules allow or
+in step with the straps, which raises their capacity by 5%, 16% and 51%
+on met3, met5 and met4 (1,219,090 tracks in all). Release 3.0 stayed on its
+tracks. The trials are read on both bases below. The detailed router
+routed every routed trial without a fault, and the sign-off's DRC and LVS
+decide whether the off-track wires hold.
 
 Pins
 ~~~~
@@ -1595,9 +1609,9 @@ at the south in the gap.
      - Needed on met3
      - Span
    * - west
-     - 1,077, two tracks apart
+     - 1,077, at least two tracks apart
      - 1,465 um
-     - the partition stack, 1,537 um
+     - the partition stack, 1,537 um; about 1,540 um as placed
    * - east
      - 142, eight tracks apart (release 3.0: four)
      - 773 um
@@ -1611,8 +1625,11 @@ at the south in the gap.
      - 38 um
      - 1,945 um
 
-The west edge is as long as the partition stack needs: the link pins span
-the stack as before, 1.36 um apart at the least. The result pins are
+The west edge is as long as the partition stack needs. Each link pin
+faces the partition pin that it feeds, so each sector's 269 pins take
+about 364.5 um against the partition's 361.76 um, and the edge's pins span
+about 1,540 um from 12 um above the stack's south end to 15 um past its
+north end, as in release 3.0, well within the 2,055 um edge. The result pins are
 spread over twice release 3.0's span, so that the wires from the result
 registers leave the narrower strip over more rows (trial 2). At twelve
 tracks (trial 6) the wires that ran north and south to the outer pins
@@ -1642,18 +1659,35 @@ The tree is built by the flow's tree builder with release 3.0's settings
 for the new floorplan. The trunk's span (the die's half perimeter) falls
 from 4,350 to 4,011 um, so the free-running trunk, 2.49 mW in release 3.0,
 is estimated at 2.3 mW. The tree is balanced to the partitions: their
-clock pins lie on their west edges, and their views give about 2.2 ns of
-insertion delay at ss, so the top's registers are clocked 2.2 ns after the
-partition pins. The tree's latency at ss therefore follows the branch to
-the partitions' pins, which runs through the partition channels and the
-link strip, and it varied from 3.55 to 4.54 ns between the trials
-(release 3.0: 3.64). The port budgets follow the tree, so a later tree
-takes the same time from the test-mode reset paths, whose bound counts
-from the port (trial 8 missed it by 0.240 ns in shift mode). The flow
+clock pins lie on their west edges, and their views give about 2.1 ns of
+insertion delay at ss (2.08 ns in trial 10), so the top's registers are
+clocked that much after the partition pins. The tree's latency at ss
+therefore follows the branch to the partitions' pins, which runs through
+the partition channels and the link strip. By the tree builder's report of
+its latest register, it came out at 3.55 to 4.54 ns in trials 1 to 8
+(release 3.0: 3.64 ns), and by the flow's extraction the registers' mean
+arrival at ss was 4.26 ns in trial 10 (release 3.0: 3.77 ns). The port
+budgets follow the tree, so a later tree takes the same time from the
+test-mode reset paths, whose bound counts from the port (trial 8 missed it
+by 0.240 ns in shift mode at a mean arrival of 4.86 ns). The flow
 therefore repairs setup to 0.2 ns in hand (``SETUP_SLACK_MARGIN``) in
-release 4.0. A builder option that kept the tree to clock buffers put it
-1.5 ns later still, so it is not used. Skew is bounded by the builder's
-0.15 ns target as before.
+release 4.0.
+
+Left to itself, the builder took plain and double buffers for the new
+floorplan (``bufbuf_8``, ``buf_12``, ``buf_16``), where it had taken clock
+buffers and inverters for release 3.0. The first signed-off layout
+(trial 11) then drew 9.686 mW of its own, over the 9.381 mW goal, and its
+free-running tree alone 2.765 mW against release 3.0's 2.425 mW. The tree
+is therefore kept to release 3.0's families, ``clkbuf`` and ``inv``
+(``-buf_list``, trial 12). Clock buffers alone, without the inverters,
+put the latest register 1.48 ns later than trial 8's (trial 9). With both
+families the tree comes out 0.72 ns later than trial 10's by the
+builder's report, and the registers' mean arrival at ss is 4.98 ns by the
+flow's extraction, but the free-running tree draws 2.58 mW and the top's
+own cells 9.379 mW. The builder keeps its skew target of 0.15 ns, but
+the registers of ``clk`` arrive over a wider spread: 4.755 to 5.075 ns at
+ss in trial 12 (release 3.0: 3.611 to 3.892 ns). The port registers'
+skew is a sign-off figure (section on the outcome).
 
 Margins kept
 ~~~~~~~~~~~~
@@ -1673,13 +1707,16 @@ Spares
 ~~~~~~
 
 The top takes spares by release 2.0's reach rule, scripts and anchors on
-its new routed database, as in release 3.0. With release 3.0's clock gates
-every last-level net of ``clk`` at the new top also drives clock gates, so
-no spare flip-flop finds a net of its own, and the spare step removes the
-planned spare flip-flops instead of stopping (``REV2_ALLOW_NO_LEAF``). The
-partition's spares are release 3.0's. ``make rev4-spare-reach`` must pass
-at the top, and the layout record gives the free clusters in the east
-strip against release 2.1's change of 113 gates in 41 clusters.
+its new routed database, as in release 3.0. The new top's clock tree is
+built from the plain buffer family, and its trunk passes through
+``bufbuf_8`` cells, which release 2.0's search for free-running leaves did
+not count as clock buffers, so it found no leaf for the spare flip-flops
+and stopped. The search now counts them. No clock tree of releases 1.0 to
+3.0 holds such a cell (their few ``bufbuf_8`` cells drive data), so their
+spares do not change. The partition's spares are release 3.0's.
+``make rev4-spare-reach`` must pass at the top, and the layout record
+gives the free clusters in the east strip against release 2.1's change of
+113 gates in 41 clusters.
 
 Flow
 ~~~~
@@ -1692,7 +1729,8 @@ at the end of global routing. The outline's figures are options of the
 frozen flow's floorplan, pin, region and grid scripts
 (``MOR_EAST_CORRIDOR``, ``MOR_EAST_BAND``, ``MOR_EAST_PIN_TRACKS``,
 ``MOR_MET4_PITCH``), whose defaults give release 1.0 to 3.0's layouts, so
-that those stay as they were. The spare step, GDS, timing and views follow
+that those stay as they were. The targets check takes the link strip's
+width as an option too (``--west-strip``, 25 um unless given). The spare step, GDS, timing and views follow
 as in release 3.0.
 
 Tests
@@ -1710,9 +1748,11 @@ Placed trials
 ~~~~~~~~~~~~~
 
 Each trial ran the flow to global routing at 8 threads. Overflow is the
-global router's, in tracks over its adjusted capacity; its routability
-check passed trial 7 and detailed routing then ended clean. Timing is the
-flow's extraction after detailed routing, where a trial went that far.
+global router's, in tracks over its adjusted capacity, first at the end of
+its passes on the tracks and then after it routed met3 to met5 off the
+track grid. Its routability check passed trial 7, and detailed routing
+then ended clean. Timing is the flow's extraction after detailed routing,
+where a trial went that far.
 
 .. list-table::
    :header-rows: 1
@@ -1720,49 +1760,58 @@ flow's extraction after detailed routing, where a trial went that far.
    * - Trial
      - Die (um)
      - Change
+     - Overflow on tracks
      - Overflow
      - Outcome
    * - 1
      - 1,960 x 2,044
      - channels 57/71/57, gap 70, column channel 50, corridor 30,
        east strip 155.6, release 3.0's grid and pins
+     - 8,915
      - 2,942
      - east strip overflowed across its middle rows; gap clean
    * - 2
      - 1,972 x 2,037
      - gap 55, column channel 55, link strip 20, met4 at 108.56 um,
        result pins eight tracks apart
+     - 4,005
      - 443
      - east strip nearly clean; gap overflowed beside partitions 0 and 1
    * - 3
      - 1,980 x 2,030
      - gap 65, column channel 60
+     - 4,444
      - 421
      - gap clean; row channels 2-3 overflowed along their length
    * - 4
      - 1,980 x 2,030
      - channels 57/78/64
+     - 3,813
      - 607
      - channels 0-1 and 2-3 still overflowed
    * - 5
      - 1,950 x 2,061
      - channels 71/85/71, link strip 17, corridor 20
+     - 64,018
      - 48,920
      - link wires could not reach the partitions
    * - 6
      - 1,957 x 2,054
      - channels 71/78/71, link strip 20, result pins twelve tracks apart
+     - 4,738
      - 595
      - channels clean; east strip overflowed north and south
    * - 7
      - 1,957 x 2,054
      - column channel 55, result pins eight tracks apart
+     - 4,023
      - 303
      - routed clean; setup +1.288 ns, hold +0.071 ns; five dout pins
        over 27.6 fF above row 0 (16.04 um margin, no rows)
    * - 8
      - 1,953 x 2,058
      - channels 71/71/71, margins about 21 um
+     - 4,545
      - 391
      - routed clean; shift-mode reset path -0.240 ns behind a tree at
        4.86 ns at ss
@@ -1770,14 +1819,31 @@ flow's extraction after detailed routing, where a trial went that far.
      - 1,953 x 2,058
      - tree kept to clock buffers
      - not routed
-     - tree latency 5.89 ns, 1.5 ns later than trial 8
+     - not routed
+     - latest register 5.89 ns after the tree, 1.48 ns later than trial 8
    * - 10
      - 1,956 x 2,055
      - channels 71/78/71, margins 18.76 and 18.10 um, setup repaired to
        0.2 ns
+     - 3,735
      - 238
      - routed clean; setup +1.324 ns, hold +0.088 ns, no pin over a limit
+   * - 11
+     - 1,956 x 2,055
+     - trial 10 with spares, signed off
+     - 3,735
+     - 238
+     - all checks passed but the own-power goal: 9.686 mW (tree of plain
+       and double buffers)
+   * - 12
+     - 1,956 x 2,055
+     - tree kept to clock buffers and inverters
+     - 3,761
+     - 305
+     - routed clean; setup +1.067 ns, hold +0.101 ns; 9.379 mW
 
-Trial 10 is release 4.0's outline. Every trial reached the area target, and
-none showed room to shrink further: the east strip, the row channels and
-the gap each overflowed when narrowed by one step.
+Trial 10 set release 4.0's outline, and trial 12, the same outline with the
+tree kept to release 3.0's families, is release 4.0's layout. Every trial
+reached the area target, and none showed room to shrink further: the east
+strip, the row channels and the gap each overflowed when narrowed by one
+step.

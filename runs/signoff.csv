@@ -158,3 +158,22 @@ mor_top_rev3,setup_slack_ns,1.96236
 mor_top_rev3,synth_cells,14747
 mor_top_rev3,timed_endpoints,20540
 mor_top_rev3,wire_length_um,2.53285e+06
+mor_top_rev4,bench_cycles,2758
+mor_top_rev4,bench_cycles_per_crossing,2
+mor_top_rev4,bench_latency_cycles,16
+mor_top_rev4,bench_traffic_end_ns,34418
+mor_top_rev4,bench_traffic_start_ns,26172
+mor_top_rev4,cell_area_um2,268824
+mor_top_rev4,core_area_um2,3.97191e+06
+mor_top_rev4,die_area_um2,4.01958e+06
+mor_top_rev4,excepted_endpoints,904
+mor_top_rev4,exceptions,16
+mor_top_rev4,hold_slack_ns,0.095941
+mor_top_rev4,max_delays_ns,12.475
+mor_top_rev4,own_power_mw,9.37864
+mor_top_rev4,period_ns,12.475
+mor_top_rev4,power_mw,70.0949
+mor_top_rev4,setup_slack_ns,1.20969
+mor_top_rev4,synth_cells,14747
+mor_top_rev4,timed_endpoints,20540
+mor_top_rev4,wire_length_um,2.29989e+06
