@@ -199,6 +199,12 @@ figure counts as well, and the four partitions by the partition's own run.
      - 24.17
      - 24.00
      - 70.10
+   * - 4.0
+     - 9.38
+     - 3.14
+     - 24.17
+     - 24.00
+     - 70.09
 
 Release 3.0 puts nearly every register that loaded in every cycle behind
 a clock gate, so most of its saving lies in the paused setup of the run.
@@ -210,6 +216,38 @@ open, and the partition then draws up to about 0.7 mW more than on the
 workload. The SRAMs' energy per clock edge does not depend on the chip
 select in their Liberty, so the SRAM figures do not change between
 releases.
+
+The workload's total is not the power in operation. About three quarters
+of its 2,822 cycles are the paused setup, and its links are valid in 640.
+Over the traffic alone, between the testbench's marks, the same runs give
+(``signoff/*_traffic.toml``, ``make rev3-traffic-power`` and ``make
+rev4-traffic-power``):
+
+.. list-table:: Power over the traffic alone and on the whole workload at tt (mW)
+   :header-rows: 1
+
+   * - Release
+     - Top's own cells
+     - Partition, each
+     - SRAMs as counted
+     - Total over the traffic
+     - Total on the workload
+   * - 3.0
+     - 29.40
+     - 10.97
+     - 48.19
+     - 121.47
+     - 70.10
+   * - 4.0
+     - 28.93
+     - 10.97
+     - 48.19
+     - 121.00
+     - 70.09
+
+The SRAMs are counted as in the workload's figure, by their Liberty and
+the fixed 3.0 mW each. Release 4.0's partition is release 3.0's, so its
+figure is the same.
 
 Release 3.0 changes nothing at the boundary: the outline, the ports, pin
 shapes, pin order and supply pins are those of release 2.1, and so are the

@@ -1847,3 +1847,26 @@ tree kept to release 3.0's families, is release 4.0's layout. Every trial
 reached the area target, and none showed room to shrink further: the east
 strip, the row channels and the gap each overflowed when narrowed by one
 step.
+
+Review
+~~~~~~
+
+The section was reviewed at commit fe3174f, after trials 1 to 10 and
+before the layouts that were signed off, by a reviewer who did not write
+it, with the requirements ("Release 4.0 review" in
+``doc/design_review.rst``). The section above carries the fixes of its
+four findings: the trials read on and off the routing tracks (R40-1), the
+power goal at release 3.0's signed-off figure and the tree's cell families
+(R40-2), the clock figures (R40-3) and the outline as placed (R40-4).
+
+Outcome
+~~~~~~~
+
+Release 4.0's top is 1,956 by 2,055 um, 4,019,580 um2, 84.98% of release
+3.0's. Its own cells draw 9.379 mW on the workload (release 3.0: 9.381)
+and 28.93 mW over the traffic alone (29.40). Setup at ss is +1.210 ns at
+the top and +0.539 ns flat, and hold at ff +0.096 ns and +0.090 ns, so the
+top gives away 0.75 ns of release 3.0's setup margin, within the +1.0 ns
+that the section keeps, and keeps its hold margin. The static drop is
+0.223% (0.231% with the partition), clock skew 0.284 ns and port skew
+0.165 ns at ss (runs ``mor_top_rev4`` and ``mor_top_rev4_signoff_1``).

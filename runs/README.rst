@@ -419,3 +419,29 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - as in runs ``release_21`` and ``mor_rev3``
+   * - ``mor_top_rev4``
+     - fe3174f to 390284d
+     - ``mor_top`` (release 4.0)
+     - twelve trials of the outline: ten to global routing (four of them
+       routed), then trial 10 with spares signed off (trial 11) and with
+       the tree kept to release 3.0's cell families (trial 12)
+     - trial 7 +1.288, trial 8 -0.240 (shift), trial 10 +1.324, trial 12
+       +1.067 (flow)
+     - trial 8 -3.068, else 0
+     - +0.071 to +0.101 (ff, flow)
+     - off the tracks: 2,942 (trial 1) to 238 (trial 10), 305 (trial
+       12); on the tracks 3,735 to 8,915 (48,920 and 64,018 in trial 5)
+     - 0 where routed
+     - die 1,956 x 2,055 um from trial 10; 234 spare clusters
+   * - ``mor_top_rev4_signoff_1``
+     - 390284d
+     - ``mor_top`` (release 4.0)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 passed; own cells
+       9.379 mW, 70.09 mW in all (first run, on trial 11: 9.686 mW, FAIL on
+       goals, lvs and levels)
+     - +1.210
+     - 0
+     - +0.096 (ff)
+     - none
+     - 0
+     - die 1,956 x 2,055 um (4,019,580 um2), cells 268,824 um2

@@ -10,11 +10,53 @@ latency of 16 cycles, and is built on sky130 (sky130_fd_sc_hd cells and eight
 sky130_sram_1kbyte_1rw1r_8x1024_8 macros) as a sector partition placed four
 times under a top level.
 
-<img src="runs/mor_top_rev3_route.png" alt="routed top level" width="400">
+<img src="runs/mor_top_rev4_route.png" alt="routed top level" width="400">
 
-The routed top of release 3.0 (2,200 by 2,150 um, run `mor_rev3`): the four
-partitions on the west, the eight SRAMs in four rows of two, the sort in the
-east strip.
+The routed top of release 4.0 (1,956 by 2,055 um, run `mor_top_rev4`): the
+four partitions on the west, the eight SRAMs in four rows of two, the sort
+in the east strip.
+
+## Release 4.0
+
+Release 4.0 is an area recovery of the top: release 3.0's top, with its
+function and its partition, laid out again in an outline of 85% of
+release 3.0's. The partition is release 3.0's as released (GDS, LEF,
+Liberty and netlist), placed four times, and the top starts from release
+3.0's synthesized netlist, so function, latency and throughput are release
+3.0's and its locked testbench passes with no patch. The outline and the
+pin positions change, while every pin keeps its edge and its place in the
+order along it. The plan derives the outline from release 3.0's strips and
+twelve trials (`doc/plan.rst`, section on release 4.0, with its review
+R40-1 to R40-4 in `doc/design_review.rst`), and the integration notes give
+the new boundary. Releases 1.0 to 3.0 stay buildable and signed off.
+
+The figures below come from run `mor_top_rev4` (trial 12, commit 390284d)
+and its sign-off run `mor_top_rev4_signoff_1`, with release 3.0's
+partition from runs `mor_rev3` and `mor_sector_rev3_signoff_1`.
+Release 4.0 is not declared yet: it is declared from one run of `make
+signoff` from a clean clone with the release bars at all ten
+configurations.
+
+<img src="runs/mor_top_rev4_congestion.png" alt="release 4.0 global route overflow" width="300">
+
+The global router's overflow over release 4.0's placed top (red), at the
+junctions of the column channel with the row channels and in a few rows
+of the east strip. Detailed routing and the sign-off's DRC are clean.
+
+| Target | Specification or plan | Release 3.0 | Release 4.0 | Run |
+|---|---|---|---|---|
+| Top's die area | at most 85% of 4,730,000 um2, 4,020,500 um2 | 2,200 x 2,150 um, 4,730,000 um2 | 1,956 x 2,055 um, 4,019,580 um2 (84.98%) | `mor_top_rev4_signoff_1` |
+| Top's own cells, power on the workload at tt | at most release 3.0's 9.381 mW | 9.381 mW | 9.379 mW | same |
+| Top with partitions and SRAMs, workload | (record only) | 70.10 mW: own 9.38, partitions 4 x 3.14, SRAMs 24.17 by Liberty and 24.0 fixed | 70.09 mW: own 9.38, partitions and SRAMs as in 3.0 | same |
+| Power over the traffic alone | (record only) | 121.47 mW: own 29.40, partitions 4 x 10.97, SRAMs 48.19 as counted (workload: 70.10) | 121.00 mW: own 28.93, partitions 4 x 10.97, SRAMs 48.19 (workload: 70.09) | `mor_rev3`, `mor_top_rev4` (`make rev4-traffic-power`) |
+| Core clock, setup at ss | 12.475 ns met | top +1.962 ns, flat +0.539 ns | top +1.210 ns, flat +0.539 ns | `mor_top_rev4_signoff_1`, `make rev4-flat-timing` |
+| Hold at ff | met | top +0.089 ns, flat +0.095 ns | top +0.096 ns, flat +0.090 ns | same |
+| Function, latency, throughput | release 3.0's; 16 cycles, one crossing every 2 cycles | met | release 3.0's testbench passes on RTL and netlists; equivalence with release 3.0's RTL passes; 16 cycles, 2.0 cycles a crossing | `mor_top_rev4_signoff_1` |
+| Clock skew at ss, IR drop | IR within 2% at the top, 3% with the partition | skew 0.328 ns; 0.232% | skew 0.284 ns, port skew 0.165 ns; 0.223%, 0.231% with the partition | same, `make rev4-targets-check` |
+| Ports, pin edges and order | release 3.0's | | kept (frozen check) | same |
+| Spare reach | two qualifying clusters within every flip-flop's reach | 283 top clusters, 80 in the east strip | 234 top clusters, 139 in the east strip, none out of reach | `mor_top_rev4` (`make rev4-spare-reach`) |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | `mor_top_rev4_signoff_1` |
+| DRC, LVS, antennas | clean | clean | clean | same |
 
 ## Release 3.0
 
@@ -231,10 +273,11 @@ partition.
 Closed:
 
 - the specification (`doc/interface.rst`), the plan with the sections on
-  the ECO, release 1.1, release 2.0, release 2.1 and release 3.0
-  (`doc/plan.rst`), the review tables
+  the ECO, release 1.1, release 2.0, release 2.1, release 3.0 and release
+  4.0 (`doc/plan.rst`), the review tables
   (`doc/design_review.rst`) and the integration notes with the spare
-  inventory (`doc/integration.rst`, `doc/spare_inventory.rst`);
+  inventory of the newest release (`doc/integration.rst`,
+  `doc/spare_inventory.rst`);
 - the RTL of both levels (frozen), the reference model and the testbench,
   with its nine runs at both levels, coverage above the bars and every
   control mutant of the partition caught;
@@ -254,16 +297,20 @@ Closed:
   levels at ss and ff in both modes, and the targets that the sign-off
   command does not measure), and for release 2.1 each changed net against
   the choice's estimate and the mask list against release 2.0;
-- the spare reach of releases 2.0 and 3.0 at both levels (`make
-  spare-reach`, `make rev3-spare-reach`), failing as it must on release
+- the release 4.0 top in its outline of 84.98% of release 3.0's, with
+  release 3.0's partition and function, its area and power goals met and
+  its sign-off passing with the own checks (`make rev4`, run
+  `mor_top_rev4`);
+- the spare reach of releases 2.0, 3.0 and 4.0 (`make spare-reach`, `make
+  rev3-spare-reach`, `make rev4-spare-reach`), failing as it must on release
   1.0 (`make spare-reach-before`), with the capacity beside the sort that
   release 2.1 used (finding R21-3) restored in release 3.0;
 - both power targets of release 3.0, with the power of every release by
   part (`doc/integration.rst`, `make rev3-power`,
   `scripts/power_breakdown.py`);
 - the hand-off views and reports of both levels before and after the ECO,
-  for releases 2.0 and 3.0 and for the release 2.1 top, for release 3.0
-  with the power tables (`make handoff`);
+  for releases 2.0 and 3.0 and for the release 2.1 and 4.0 tops, for
+  releases 3.0 and 4.0 with the power tables (`make handoff`);
 - the SRAM timing margins for a real slow-corner model of the macro
   (`doc/integration.rst`, `make sram-margins`, estimates from the typical
   model) and the comparison of the flow's and the sign-off's extraction on
@@ -271,6 +318,28 @@ Closed:
 
 Open, with one row of the project's own in `signoff/pending`
 (`rev3-mutants`) and none that the sign-off judges:
+
+- release 4.0's outline leaves the global router more demand than the
+  routing tracks carry: on the tracks it ends with 3,761 tracks of overflow
+  and then routes met3 to met5 off the track grid at their least pitch
+  (finding R40-1). Detailed routing and the sign-off's DRC, LVS and
+  routing checks pass, but there is no room left to widen a channel
+  within the area target;
+- release 4.0 gives away 0.75 ns of release 3.0's setup margin at the top
+  (+1.210 against +1.962 ns at ss): the sort fills 57% of a narrower
+  strip, and the tree, balanced to the partitions' clock pins, puts the
+  registers' mean arrival at 4.90 ns at ss (3.77 ns in release 3.0), which
+  the port budgets and the test-mode reset paths pay for;
+- release 4.0's own power meets its goal by 2 uW (9.379 against
+  9.381 mW) only with the tree kept to release 3.0's cell families; left
+  to itself the tree builder took plain and double buffers and the top
+  drew 9.686 mW (run `mor_top_rev4`). Any change to the top's tree or
+  repairs must be measured against it;
+- the margins above and below the SRAM column hold five rows each, which
+  the capture registers need (four left row 0's dout pins over their load
+  limit); the targets check does not hold that rule;
+- only 5 of release 4.0's 117 planned spare flip-flops at the top found a
+  free-running clock leaf;
 
 - two mutants of release 3.0's top survive in the new gate enables (the
   lookup's `capture_load` held open, and `u_cfg_core.take` without its
@@ -317,7 +386,8 @@ Open, with one row of the project's own in `signoff/pending`
   (`doc/integration.rst`), and the top's DRC takes the partitions and SRAMs
   as black boxes;
 - hold margins at ff are thin at both levels (+0.078 to +0.097 ns; +0.089
-  ns at the release 3.0 top, 7 ps under release 2.1's);
+  ns at the release 3.0 top, 7 ps under release 2.1's, and +0.096 ns at the
+  release 4.0 top);
 - five mutants of the top-level draw survive, within the bars (27 of 30 and
   18 of 20 control mutants caught at `mor_top` and `mor_top_rev2`). The
   testbench lists why the ports cannot show them (`tb/README.rst`). A sixth,
