@@ -1385,7 +1385,7 @@ cells are left out.
      - met3
      - met4
      - met5
-   * - link strip
+   * - core margin and link strip
      - 30.36
      - 7,321
      - 8%
@@ -1572,6 +1572,9 @@ Each figure was set from the placed trials below.
   the halo on each side.
 - The corridor keeps lane 3's address wires to copy B's east pins. It
   showed no overflow at 30 or at 20 um.
+- The register port keeps its corner north of the partitions, about
+  250 um tall beside row 0 of the SRAMs, where release 3.0 had 5,493 um2
+  of cells.
 - The east strip gets the rest, 165.74 um. The sort and result region
   spans the whole SRAM column (``MOR_EAST_BAND=column``), 165.74 by
   2,005.86 um, and release 3.0's cells would fill 56.9% of it. Its wires cross it north and
@@ -1581,8 +1584,8 @@ Each figure was set from the placed trials below.
 The top's cells then fill 21.6% of the core outside the macros and their
 halos (1,265,044 um2), and the placed design 74% of the core with the
 macros counted. On the routing tracks, global routing's capacity falls by
-31%, from 1,626,089 to 1,114,619 tracks after the 20% adjustments, while
-the demand stays at about 366,000 (trial 10). That is more than the
+31%, from 1,626,101 to about 1,114,600 tracks after the 20% adjustments,
+while the demand stays at about 366,000 (trials 10 and 12). That is more than the
 tracks can carry: in every trial the global router ended its passes on
 the tracks with overflow (3,735 tracks in trial 10) and then routed met3
 to met5 off the track grid, at the least pitch that their rules allow or
@@ -1590,7 +1593,49 @@ in step with the straps, which raises their capacity by 5%, 16% and 51%
 on met3, met5 and met4 (1,219,090 tracks in all). Release 3.0 stayed on its
 tracks. The trials are read on both bases below. The detailed router
 routed every routed trial without a fault, and the sign-off's DRC and LVS
-decide whether the off-track wires hold.
+pass the off-track wires (run ``mor_top_rev4_signoff_1``). Kept to the
+tracks with the flow's 100 passes (``-keep_to_tracks``), the router
+brings trial 12's placement down to 222 tracks of overflow.
+
+.. list-table:: Global routing capacity by layer, tracks after the adjustments
+   :header-rows: 1
+
+   * - Layer
+     - Release 3.0
+     - Trial 12, on the tracks
+     - Trial 12, off the tracks on met3 to met5
+   * - met1
+     - 492,879
+     - 317,712
+     - 317,712
+   * - met2
+     - 465,952
+     - 315,599
+     - 315,227
+   * - met3
+     - 305,966
+     - 211,490
+     - 222,708
+   * - met4
+     - 211,369
+     - 142,589
+     - 215,873
+   * - met5
+     - 149,935
+     - 127,277
+     - 147,618
+   * - total
+     - 1,626,101
+     - 1,114,667
+     - 1,219,138
+
+The gather is a sixth of the wire. In release 3.0, 482 register
+outputs of the lookups reach the sort through buffers only, over 520 mm of
+wire (met1 162, met2 119, met3 110, met4 78 and met5 51 mm). They enter
+the east strip through the row channels and over the SRAMs on met5. In
+trial 12 the same wires take 521 mm (met1 129, met2 119, met3 104, met4 99
+and met5 70 mm): the narrower strip moves them from met1 to met4 and
+met5.
 
 Pins
 ~~~~

@@ -43,6 +43,15 @@ then routed trials 7, 8, 10 and 12 with no fault, and the sign-off's DRC,
 LVS, antenna and routing checks of trial 12 pass (run
 ``mor_top_rev4_signoff_1``).
 
+A global route of trial 12's placement after the clock tree, kept to the
+tracks (``global_route -keep_to_tracks`` with 100 passes and the flow's
+adjustments, on a copy), ended with 222 tracks over on 174 gcell edges:
+the router leaves the tracks early in the flow rather than for want of
+any on-track solution. Its capacity on the tracks is 1,114,667 tracks
+(met4 142,589)::
+
+    [INFO GRT-9038] Overflow: 222 tracks on 174 gcell edges, 0 edges short of tracks.
+
 Margins and the dout pins
 -------------------------
 
