@@ -422,17 +422,17 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the model's test, checks that the committed vectors are current, runs
 the sign-off command's function checks (sources, bench, coverage, mutants) at
 both levels and for the ECO, release 1.1, the release 2.0 and 2.1 tops and
-both release 3.0 levels, checks that the power breakdown and the clock
-picture fail on their bad cases, crosses the frozen, ECO, release 1.1 and
-release 2.1 testbenches on their
-RTLs, takes the partition through placement with its floorplan, constraint
-and equivalence checks, checks that the mask-list comparison fails on a
+both release 3.0 levels, reads the release 4.0 configuration against the
+lock and the design, checks that the power breakdown, the clock and
+congestion pictures and the targets check fail on their bad cases, crosses
+the frozen, ECO, release 1.1 and release 2.1 testbenches on their RTLs,
+takes the partition through placement with its floorplan, constraint and
+equivalence checks, checks that the mask-list comparison fails on a
 changed poly shape and on a base revision without a base change, runs early
 sign-off at both levels and compares the ECO's cones with the routed
-partition. Its 27 steps passed in a clean clone with an empty home in 19.4
-minutes at commit 99152cc, beside run `release_3`, and in 24.6 minutes at
-commit a270874 (13.2 minutes at commit 448a2b8, before the release 3.0
-steps).
+partition. Its 29 steps passed in a clean clone with an empty home in 24.6
+minutes at commit 1073afe, beside the release run of that commit (27 steps
+in 19.4 minutes at commit 99152cc, before the release 4.0 steps).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO,
 releases 2.0 and 3.0 and the release 2.1 top included, runs the whole
