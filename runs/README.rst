@@ -445,3 +445,17 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - die 1,956 x 2,055 um (4,019,580 um2), cells 268,824 um2
+   * - ``release_4``
+     - 1073afe
+     - both levels, all ten configurations
+     - clean clone, ``make signoff``: SIGNOFF PASS with the release bars at
+       all ten configurations, every own check passing (51 steps), 215
+       minutes; ``make handoff`` builds the six sets
+     - +0.947, +1.282, +0.525, +1.282, +0.535, +1.280, +0.700, +0.760,
+       +1.962, +1.210
+     - 0
+     - +0.084, +0.095, +0.080, +0.095, +0.079, +0.095, +0.096, +0.097,
+       +0.089, +0.096 (ff)
+     - none
+     - 0
+     - as in runs ``release_3`` and ``mor_top_rev4``

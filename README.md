@@ -30,12 +30,16 @@ twelve trials (`doc/plan.rst`, section on release 4.0, with its review
 R40-1 to R40-4 in `doc/design_review.rst`), and the integration notes give
 the new boundary. Releases 1.0 to 3.0 stay buildable and signed off.
 
-The figures below come from run `mor_top_rev4` (trial 12, commit 390284d)
-and its sign-off run `mor_top_rev4_signoff_1`, with release 3.0's
-partition from runs `mor_rev3` and `mor_sector_rev3_signoff_1`.
-Release 4.0 is not declared yet: it is declared from one run of `make
-signoff` from a clean clone with the release bars at all ten
-configurations.
+Release 4.0 is declared at commit 1073afe. One run of `make signoff`
+from a clean clone of that commit (run `release_4`, 215 minutes with 8
+threads) rebuilt every level from the sources and gave SIGNOFF PASS with
+the release bars at all ten configurations, releases 1.0 to 4.0, with
+every own check passing (51 steps), and `make handoff` in the same clone
+built the release 4.0 set of the top. The figures below come from run
+`mor_top_rev4` (trial 12, commit 390284d) and its sign-off run
+`mor_top_rev4_signoff_1`, with release 3.0's partition from runs
+`mor_rev3` and `mor_sector_rev3_signoff_1`, and run `release_4` gave the
+same figures. Later commits change only documents and records.
 
 <img src="runs/mor_top_rev4_congestion.png" alt="release 4.0 global route overflow" width="300">
 
@@ -290,9 +294,9 @@ Closed:
   release 1.1 and release 2.1 shown to fail on each other's RTL (`make
   eco-bench-cross`, `make eco2-bench-cross`, `make rev21-bench-cross`);
 - both levels from synthesis to GDS in four states: frozen, after the
-  rank ECO, release 2.0 and release 3.0, and the top of release 2.1 in
-  metal on release 2.0, with the whole sign-off passing at all nine
-  configurations and the project's own checks on each (scan
+  rank ECO, release 2.0 and release 3.0, the top of release 2.1 in metal
+  on release 2.0 and the release 4.0 top in its new outline, with the
+  whole sign-off passing at all ten configurations and the project's own checks on each (scan
   shift through every chain, the four-state run, flat timing across both
   levels at ss and ff in both modes, and the targets that the sign-off
   command does not measure), and for release 2.1 each changed net against
@@ -435,20 +439,24 @@ minutes at commit 1073afe, beside the release run of that commit (27 steps
 in 19.4 minutes at commit 99152cc, before the release 4.0 steps).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO,
-releases 2.0 and 3.0 and the release 2.1 top included, runs the whole
-sign-off with the release bars on the nine configurations (`mor_sector`,
-`mor_top`, `mor_sector_eco`, `mor_top_eco`, `mor_sector_rev2`,
-`mor_top_rev2`, `mor_top_rev21`, `mor_sector_rev3`, `mor_top_rev3`) and the
+releases 2.0 and 3.0 and the release 2.1 and 4.0 tops included, runs the
+whole sign-off with the release bars on the ten configurations
+(`mor_sector`, `mor_top`, `mor_sector_eco`, `mor_top_eco`,
+`mor_sector_rev2`, `mor_top_rev2`, `mor_top_rev21`, `mor_sector_rev3`,
+`mor_top_rev3`, `mor_top_rev4`) and the
 project's own checks on each database, with the
 spare reach of release 2.0 and of release 1.0 by the plan's rule and at the
 pins (`make spare-reach`, `make spare-reach-before`, `make spare-survey`),
 and for release 2.1 the changed nets against the choice's estimate (`make
 rev21-taps`) and the mask list against release 2.0 (`make
-rev21-mask-list`), and for release 3.0 the spare reach at both levels
-(`make rev3-spare-reach`). It took 149 minutes with 8 threads in a clean
-clone of commit 99152cc (run `release_3`). `make rev3-power` and
-`make rev3-traffic-power` give the power by part and over the traffic
-alone from the sign-off's tables, after it. The release 1.1 stages (`make
+rev21-mask-list`), for release 3.0 the spare reach at both levels
+(`make rev3-spare-reach`) and for release 4.0 at the top (`make
+rev4-spare-reach`). It took 215 minutes with 8 threads in a clean clone of
+commit 1073afe (run `release_4`; 149 minutes for the nine configurations
+before release 4.0, run `release_3`). `make rev3-power`, `make
+rev3-traffic-power`, `make rev4-power` and `make rev4-traffic-power` give
+the power by part and over the traffic alone from the sign-off's tables,
+after it. The release 1.1 stages (`make
 eco2-sector-map` on release 1.0, `make rev2-metal`, `make
 rev2-metal-signoff` and `make rev2-metal-taps` on release 2.0's spares) are
 not part of it, nor is `make rev21-spare-reach`, which measures the spares
@@ -457,7 +465,7 @@ read the sign-off's parasitics, so they run after it. `make handoff`, after
 it, collects the GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
 by mode and the timing and IR reports of both levels, frozen, after the ECO
 and for releases 2.0 and 3.0 (with the power tables), and of the release
-2.1 top, in `build/handoff/`. `make
+2.1 and 4.0 tops (4.0 with its power tables), in `build/handoff/`. `make
 rev2-mask-list` lists the masks that release 2.0 changes against the rank
 ECO, and `make spare-inventory` writes `doc/spare_inventory.rst`.
 
