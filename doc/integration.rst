@@ -275,12 +275,13 @@ macro's typical-only model.
 Clocks and resets
 -----------------
 
-``clk`` (80.16 MHz) and ``cfg_clk`` (20 MHz) are asynchronous to each other.
-The block's clock tree has about 4.2 ns of insertion delay at ss, which the
-Liberty view carries. Both resets are asserted asynchronously and released
-inside the block. ``rst_n`` must stay low for at least 4 ``clk`` cycles and
-``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. ``test_mode`` may change only
-while ``rst_n`` is low, with two ``clk`` edges on each side of the change.
+``clk`` (80.16 MHz) and ``cfg_clk`` (20 MHz or slower, and free to stop
+between accesses) are asynchronous to each other. The block's clock tree has
+about 4.2 ns of insertion delay at ss, which the Liberty view carries. Both
+resets are asserted asynchronously and released inside the block. ``rst_n``
+must stay low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 4
+``cfg_clk`` cycles. ``test_mode`` may change only while ``rst_n`` is low, with
+two ``clk`` edges on each side of the change.
 
 Scan
 ----

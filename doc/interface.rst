@@ -27,14 +27,15 @@ Clocks and resets
      - core reset, active low, asynchronous assertion
    * - ``cfg_clk``
      - in
-     - register port clock, 50 ns (20 MHz), asynchronous to ``clk``
+     - register port clock, 50 ns (20 MHz) or slower, asynchronous to
+       ``clk``; it may stop between accesses
    * - ``cfg_rst_n``
      - in
      - register port reset, active low, asynchronous assertion
    * - ``test_mode``
      - in
      - scan test; bypasses the reset synchronizers and holds every SRAM chip
-       select inactive
+       select inactive (see Register port for accesses in test mode)
    * - ``scan_en``
      - in
      - scan shift enable; also forces every clock gate open
@@ -72,7 +73,8 @@ table.
      - Leaves alone
    * - ``rst_n``
      - the partitions' pipelines and framing, the lookup and sort pipeline,
-       the result port, CTRL (PAUSE set), STATUS, THRESH (defaults), the
+       the result port, CTRL (PAUSE set), STATUS (REJECTED and FRAME_ERROR
+       clear, PAUSED set), THRESH (defaults), the
        core side of the register handshake, and the whole ``cfg_clk`` side of
        the handshake (request level, state, done synchronizer, ``cfg_ack``)
      - SRAM contents, the register port's held address and data
@@ -184,7 +186,7 @@ the core has left reset:
 A core reset clears the frame, so nothing is accepted before the first strobe
 after it. A crossing is accepted when CTRL.PAUSE is clear in the cycle of its
 beat 0. Pausing and resuming therefore take effect at the next beat 0, and an
-accepted crossing always completes with its beat 1.
+accepted crossing completes with its beat 1 unless the framing discards it.
 
 A slot is empty when it arrives on a beat whose ``sl{k}_valid`` is low, when
 its hit bitmap is zero, or when its hits lie in fewer than MIN_STATIONS
@@ -255,7 +257,7 @@ of its hits between them, so slot 2 is left with no hit and pattern 0000. Before
 release 1.1 it takes a result place with table index 0000 in its pattern
 bits. From release 1.1 its lane is zero. The highest-ranked survivor of a
 sector keeps every hit, so a sector with a survivor always gives at least
-one result.
+one valid lane to the lookup.
 
 Empty slots never survive, never remove another slot and never take hits
 from one.
@@ -290,7 +292,8 @@ Results
      - crossing number of the lowest-numbered valid link, on both beats;
        zero when no link was valid
 
-Every accepted crossing produces exactly two result beats. Beat 0 leaves 16
+Every accepted crossing produces exactly two result beats, and a crossing
+that the framing discards produces none. Beat 0 leaves 16
 ``clk`` cycles after the crossing's beat 0 was on the link ports, and beat 1
 in the cycle after. Outside these beats all result ports are zero.
 
@@ -389,7 +392,16 @@ acknowledge is a new access. The port takes one access at a time, and it
 may wait several ``cfg_clk`` cycles before it takes a new one, because the
 handshake with the core must return to idle first. Each access crosses to
 ``clk`` and back through two-stage synchronizers, so it takes about six
-``cfg_clk`` cycles; a table read takes two ``clk`` cycles more.
+``cfg_clk`` cycles. A TABLE access that is performed (PAUSED set), read or
+write, takes three ``clk`` cycles more.
+
+An access acts in the core in the ``clk`` cycle that begins at the third
+rising edge of ``clk`` after the ``cfg_clk`` edge that takes the request (the
+synchronizer can add one edge). This is the access's core cycle in the
+tables below. A CTRL write changes PAUSE one ``clk`` edge after its core
+cycle, before the acknowledge. A beat 0 on the link ports before the
+``cfg_clk`` edge that takes a CTRL write sees the old PAUSE, and one after
+its acknowledge sees the new one.
 
 The port holds the address, write data and write enable in registers without
 reset, loaded only when an access is taken, so a reset can change them only
@@ -428,17 +440,25 @@ Registers
        both copies; a read returns copy A in bits 7:0 and copy B in 15:8
 
 Every other address reads zero and ignores writes, without setting
-REJECTED. Reserved bits read zero.
+REJECTED. Writes to read-only registers and bits are ignored in the same
+way. Reserved bits read zero.
 
 PAUSED is set while PAUSE is set and no accepted crossing is left in the
 pipeline. It rises no earlier than the cycle after the last accepted
 crossing's beat 1 has left the result port, and within four ``clk`` cycles
-of it. It falls in the cycle after PAUSE is cleared.
+of it. With no accepted crossing in the pipeline, it rises in the cycle
+after PAUSE is set. It falls in the cycle after PAUSE is cleared.
 
 A write to THRESH or TABLE and a TABLE read are performed only while PAUSED
 is set. Otherwise the write is dropped, the read returns zero, REJECTED is
 set, and the acknowledge is given as usual. A THRESH read returns the value
-at any time. FRAME_ERROR is set by the core's framing, as given above.
+at any time. FRAME_ERROR is set by the core's framing, as given above, in
+the ``clk`` cycle that begins at the edge that samples the link cycle with
+the framing error.
+
+While ``test_mode`` is high the port acknowledges every access as usual, but
+no TABLE write is performed and a TABLE read returns data that does not
+come from the table.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -455,9 +475,10 @@ Requests that meet
    * - THRESH read while crossings run
      - returns the current value
    * - PAUSE set while a crossing is between its beats
-     - the crossing completes; the next beat 0 is not accepted
+     - the crossing completes; the next beat 0 after the write's acknowledge
+       is not accepted
    * - PAUSE cleared
-     - the next beat 0 is accepted
+     - the next beat 0 after the write's acknowledge is accepted
    * - STATUS write with bit 2 set in the same core cycle as a framing
      error (REJECTED is set only by an access, so its clear cannot meet its
      event)
