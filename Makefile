@@ -175,8 +175,9 @@ sector-views: $(SECTOR_VIEWS)/mor_sector.lef $(SECTOR_VIEWS)/mor_sector_slow.lib
 CELL_LEFS := --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef
 
 .PHONY: floorplan-check floorplan-check-bad
+FLOORPLAN_OPTIONS ?=
 floorplan-check: $(SECTOR_PLACED_DEF) $(SECTOR_NETLIST)
-	python3 scripts/check_floorplan.py --config flow/mor_sector/config.mk $(CELL_LEFS) \
+	python3 scripts/check_floorplan.py --config flow/mor_sector/config.mk $(CELL_LEFS) $(FLOORPLAN_OPTIONS) \
 	  --netlist $(SECTOR_NETLIST) --def $(SECTOR_PLACED_DEF)
 
 # The case has an output on the west edge, a pin on met2, no supply net and
@@ -248,6 +249,7 @@ CHECK_LEF_FILES := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_f
 
 include tools/checks.mk
 include tools/margins.mk
+include tools/ci.mk
 
 # The checks read other steps' outputs and never rebuild them, so that a
 # check cannot start a layout run. A missing input fails the check.
@@ -401,26 +403,37 @@ flat-timing-bad:
 SIGNOFF_SECTOR_REPORT ?= $(BUILD)/signoff/mor_sector/report.json
 SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/mor_top/report.json
 TARGETS_OPTIONS ?=
+# The starting utilization is that of the synthesis which the partition was
+# placed from. Releases 1.1 to 2.1 change release 1.0's placed partition by
+# ECO, so they keep its netlist and placement; release 3.0's partition is
+# placed from its own synthesis.
+TARGETS_SECTOR_NETLIST ?= $(SECTOR_NETLIST)
+TARGETS_SECTOR_PLACED_DEF ?= $(SECTOR_PLACED_DEF)
+TARGETS_SECTOR_LEF ?= $(SECTOR_VIEWS)/mor_sector.lef
 targets_run = python3 scripts/check_targets.py $(foreach lef,$(CHECK_LEF_FILES) $(SRAM_LEF) $(2),--lef $(lef)) $(TARGETS_OPTIONS) $(1)
 
 .PHONY: targets-check targets-check-bad
 targets-check:
-	$(call need,$(TARGETS_SECTOR_DEF) $(TARGETS_TOP_DEF) $(SECTOR_NETLIST) $(SECTOR_VIEWS)/mor_sector.lef)
-	$(call targets_run,--sector-config flow/mor_sector/config.mk --sector-netlist $(SECTOR_NETLIST) \
-	  --sector-def $(TARGETS_SECTOR_DEF) --top-def $(TARGETS_TOP_DEF) --sector-report $(SIGNOFF_SECTOR_REPORT) \
-	  --top-report $(SIGNOFF_TOP_REPORT) --flat $(CHECKS)/flat_timing,$(SECTOR_VIEWS)/mor_sector.lef)
+	$(call need,$(TARGETS_SECTOR_DEF) $(TARGETS_TOP_DEF) $(TARGETS_SECTOR_NETLIST) $(TARGETS_SECTOR_PLACED_DEF) \
+	  $(TARGETS_SECTOR_LEF))
+	$(call targets_run,--sector-config flow/mor_sector/config.mk --sector-netlist $(TARGETS_SECTOR_NETLIST) \
+	  --sector-placed-def $(TARGETS_SECTOR_PLACED_DEF) --sector-def $(TARGETS_SECTOR_DEF) --top-def $(TARGETS_TOP_DEF) --sector-report $(SIGNOFF_SECTOR_REPORT) \
+	  --top-report $(SIGNOFF_TOP_REPORT) --flat $(CHECKS)/flat_timing,$(TARGETS_SECTOR_LEF))
 
-# The case misses every target once: utilization, pin side and layer at both
+# The case misses every target once: a netlist with a register that the
+# placement lacks, utilization (at a figure that the pending row does not give), pin side and layer at both
 # levels, west strip, channels, sector order, SRAM orientation, IR drop,
 # latency and the clock offset between the levels.
 targets-check-bad:
 	mkdir -p $(CHECKS)
-	! $(call targets_run,--sector-config tests/cases/targets_bad/config.mk \
-	  --sector-netlist tests/cases/targets_bad/sector.v --sector-def tests/cases/targets_bad/sector.def \
+	! $(call targets_run,--open-utilization rev3-start-utilization --sector-config tests/cases/targets_bad/config.mk \
+	  --sector-netlist tests/cases/targets_bad/sector.v --sector-placed-def tests/cases/targets_bad/sector.def \
+	  --sector-def tests/cases/targets_bad/sector.def \
 	  --top-def tests/cases/targets_bad/top.def --sector-report tests/cases/targets_bad/report_sector.json \
 	  --top-report tests/cases/targets_bad/report_top.json --flat tests/cases/targets_bad/flat,tests/cases/targets_bad/mor_sector.lef) \
 	  > $(CHECKS)/targets_bad.txt
-	grep -q "^FAIL  mor_sector: starting utilization 8.2%" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_sector: the synthesized netlist's 2 registers and clock gates are the placed DEF's (1 not placed \['last'\]" $(CHECKS)/targets_bad.txt
+	grep -q "^FAIL  mor_sector: starting utilization 16.4%" $(CHECKS)/targets_bad.txt
 	grep -q "^FAIL  mor_sector: 3 pins on their edge \['out_valid\[0\] (east)'\]" $(CHECKS)/targets_bad.txt
 	grep -q "^FAIL  mor_sector: pins on met3 \[\"in_data\[0\] \['met2'\]\"\]" $(CHECKS)/targets_bad.txt
 	grep -q "^FAIL  mor_top: u_sector0 40.00 um from the core's west edge" $(CHECKS)/targets_bad.txt
@@ -445,7 +458,8 @@ signoff:
 ECO_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_eco CHECK_TOP_RESULTS=$(TOP_ECO_RESULTS) \
   CHECK_SECTOR_NETLIST=$(ECO_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(ECO_SECTOR_FINAL)/6_final_SPEED.spef \
   TARGETS_SECTOR_DEF=$(ECO_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_eco/report.json \
-  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_eco/report.json
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_eco/report.json \
+  TARGETS_SECTOR_LEF=$(ECO_SECTOR_VIEWS)/mor_sector.lef
 
 .PHONY: eco-scan-sim eco-four-state eco-flat-timing eco-targets-check
 eco-scan-sim:
@@ -461,7 +475,8 @@ eco-targets-check:
 REV2_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev2 CHECK_TOP_RESULTS=$(REV2_TOP_RESULTS) \
   CHECK_SECTOR_NETLIST=$(REV2_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV2_SECTOR_FINAL)/6_final_SPEED.spef \
   TARGETS_SECTOR_DEF=$(REV2_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev2/report.json \
-  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev2/report.json
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev2/report.json \
+  TARGETS_SECTOR_LEF=$(REV2_SECTOR_VIEWS)/mor_sector.lef
 
 .PHONY: rev2-scan-sim rev2-four-state rev2-flat-timing rev2-targets-check
 rev2-scan-sim:
@@ -477,7 +492,8 @@ rev2-targets-check:
 REV21_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev21 CHECK_TOP_RESULTS=$(REV21_FINAL) \
   CHECK_SECTOR_NETLIST=$(REV2_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV2_SECTOR_FINAL)/6_final_SPEED.spef \
   TARGETS_SECTOR_DEF=$(REV2_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev2/report.json \
-  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev21/report.json
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev21/report.json \
+  TARGETS_SECTOR_LEF=$(REV2_SECTOR_VIEWS)/mor_sector.lef
 
 .PHONY: rev21-scan-sim rev21-four-state rev21-flat-timing rev21-targets-check
 rev21-scan-sim:
@@ -494,7 +510,9 @@ REV3_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev3 CHECK_TOP_RESUL
   CHECK_SECTOR_NETLIST=$(REV3_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_SPEED.spef \
   SCAN_SECTOR_CHAINS=$(REV3_BASE_SECTOR)/scan_chains.txt \
   TARGETS_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev3/report.json \
-  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev3/report.json
+  TARGETS_SECTOR_NETLIST=$(REV3)/mor_sector/synth/mor_sector.v TARGETS_SECTOR_PLACED_DEF=$(REV3_BASE_SECTOR)/3_place.def \
+  TARGETS_SECTOR_LEF=$(REV3_SECTOR_VIEWS)/mor_sector.lef \
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev3/report.json TARGETS_OPTIONS="--open-utilization rev3-start-utilization"
 REV3_REACH_VARS := CHECKS=$(BUILD)/checks_rev3 REACH_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def \
   REACH_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_slow.spef REACH_TOP_DEF=$(REV3_TOP_FINAL)/6_final.def \
   REACH_TOP_SPEF=$(REV3_TOP_FINAL)/6_final_slow.spef REACH_TOP_LEFS="$(SRAM_LEF) $(REV3_SECTOR_VIEWS)/mor_sector.lef"
@@ -508,6 +526,16 @@ rev3-flat-timing:
 	$(MAKE) --no-print-directory $(REV3_CHECK_VARS) flat-timing
 rev3-targets-check:
 	$(MAKE) --no-print-directory $(REV3_CHECK_VARS) targets-check
+
+# Release 1.0's synthesized netlist against release 3.0's placement must fail.
+.PHONY: rev3-targets-netlist-bad
+rev3-targets-netlist-bad:
+	mkdir -p $(BUILD)/checks_rev3
+	! $(MAKE) --no-print-directory $(REV3_CHECK_VARS) TARGETS_SECTOR_NETLIST=$(SECTOR_NETLIST) targets-check \
+	  > $(BUILD)/checks_rev3/targets_netlist_bad.txt 2>&1
+	grep "^FAIL  mor_sector: the synthesized netlist's 2297 registers and clock gates are the placed DEF's (8 not placed" \
+	  $(BUILD)/checks_rev3/targets_netlist_bad.txt
+	@echo "rev3-targets-netlist-bad: the check failed on release 1.0's netlist, as it must"
 rev3-spare-reach:
 	$(MAKE) --no-print-directory $(REV3_REACH_VARS) spare-reach
 
@@ -516,7 +544,10 @@ REV4_CHECK_VARS := CHECK_STAGE=final CHECKS=$(BUILD)/checks_rev4 CHECK_TOP_RESUL
   CHECK_SECTOR_NETLIST=$(REV3_SECTOR_FINAL)/6_final.v FLAT_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_SPEED.spef \
   SCAN_SECTOR_CHAINS=$(REV3_BASE_SECTOR)/scan_chains.txt \
   TARGETS_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def SIGNOFF_SECTOR_REPORT=$(BUILD)/signoff/mor_sector_rev3/report.json \
-  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev4/report.json TARGETS_OPTIONS="--west-strip $(REV4_WEST_STRIP)"
+  TARGETS_SECTOR_NETLIST=$(REV3)/mor_sector/synth/mor_sector.v TARGETS_SECTOR_PLACED_DEF=$(REV3_BASE_SECTOR)/3_place.def \
+  TARGETS_SECTOR_LEF=$(REV3_SECTOR_VIEWS)/mor_sector.lef \
+  SIGNOFF_TOP_REPORT=$(BUILD)/signoff/mor_top_rev4/report.json \
+  TARGETS_OPTIONS="--west-strip $(REV4_WEST_STRIP) --open-utilization rev3-start-utilization"
 REV4_REACH_VARS := CHECKS=$(BUILD)/checks_rev4 REACH_SECTOR_DEF=$(REV3_SECTOR_FINAL)/6_final.def \
   REACH_SECTOR_SPEF=$(REV3_SECTOR_FINAL)/6_final_slow.spef REACH_TOP_DEF=$(REV4_FINAL)/6_final.def \
   REACH_TOP_SPEF=$(REV4_FINAL)/6_final_slow.spef REACH_TOP_LEFS="$(SRAM_LEF) $(REV3_SECTOR_VIEWS)/mor_sector.lef"

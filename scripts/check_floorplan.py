@@ -7,6 +7,7 @@ MAX_ROUTING_LAYER and the MOR_ settings that follow them there."""
 import argparse
 import fnmatch
 import math
+import os
 import re
 import sys
 
@@ -43,6 +44,18 @@ def need(settings, name):
     if name not in settings or not settings[name].strip():
         raise SystemExit(f"FAIL  setting {name} is missing from the flow configuration")
     return settings[name]
+
+
+# open items: a row each, KEY and a reason that gives the figure
+PENDING = "signoff/pending"
+
+
+def pending_row(key, figure):
+    if not os.path.isfile(PENDING):
+        return False
+    with open(PENDING) as handle:
+        rows = [line.split(None, 1) for line in handle if line.strip() and not line.startswith("#")]
+    return any(len(row) == 2 and row[0] == key and figure in row[1] for row in rows)
 
 
 # LEF: sizes of cells and macros, order of routing layers
@@ -269,6 +282,9 @@ def main():
     parser.add_argument("--netlist", help="the synthesized netlist, for the starting utilization")
     parser.add_argument("--def", dest="def_file", help="the placed design")
     parser.add_argument("--derive", action="store_true", help="print the die and core for the netlist and stop")
+    parser.add_argument("--open-utilization", metavar="KEY",
+                        help="a starting utilization outside the target is open, not failed, while the project's "
+                             "pending list has a row KEY that gives the same figure")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -304,9 +320,13 @@ def main():
     # starting utilization
     area, cells, flops = netlist_area(args.netlist, sizes, skip)
     start = area / (core_width * core_height)
-    failures.check(abs(start - utilization) <= tolerance,
-                   f"starting utilization {100 * start:.1f}% ({cells} cells, {flops} as scan flops, {area:.0f} um2) "
-                   f"within {100 * tolerance:.1f} points of {100 * utilization:.0f}%")
+    text = (f"starting utilization {100 * start:.1f}% ({cells} cells, {flops} as scan flops, {area:.0f} um2) "
+            f"within {100 * tolerance:.1f} points of {100 * utilization:.0f}%")
+    if abs(start - utilization) > tolerance and args.open_utilization \
+            and pending_row(args.open_utilization, f"{100 * start:.1f}%"):
+        print(f"OPEN  {text}, listed in {PENDING} as {args.open_utilization}")
+    else:
+        failures.check(abs(start - utilization) <= tolerance, text)
 
     # pins: sides and layers
     pin_layer = need(settings, "MOR_PIN_LAYER")

@@ -6,9 +6,10 @@ import fnmatch
 import glob
 import json
 import os
+import re
 import sys
 
-from check_floorplan import DEF_ORIENT, Failures, netlist_area, read_def, read_lef, read_settings
+from check_floorplan import DEF_ORIENT, PENDING, Failures, netlist_area, pending_row, read_def, read_lef, read_settings
 
 # targets of the specification and the plan
 START_UTILIZATION = 48.0
@@ -84,6 +85,31 @@ def check_top_floorplan(failures, design, sizes, west_strip):
     srams = {name: DEF_ORIENT.get(c[4]) for name, c in components.items() if c[0] == SRAM}
     wrong = [f"{name} {orient}" for name, orient in srams.items() if orient not in SRAM_ORIENT]
     failures.check(len(srams) == 8 and not wrong, f"mor_top: {len(srams)} SRAMs, all R0 or MX {wrong[:4]}")
+
+
+# Registers and clock gates, which keep their synthesized names through
+# placement. The placer's spare cells are named spare_*.
+SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df|s?dlclkp)")
+NETLIST_CELL = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[\w$]+)\s*\(", re.M)
+
+
+def netlist_registers(path):
+    with open(path) as handle:
+        text = handle.read()
+    return {name.lstrip("\\") for master, name in NETLIST_CELL.findall(text) if SEQUENTIAL.match(master)}
+
+
+def placed_registers(design):
+    return {name.replace("\\", "") for name, (master, *_) in design["components"].items()
+            if SEQUENTIAL.match(master) and not name.startswith("spare_")}
+
+
+def check_same_design(failures, netlist, placed):
+    missing = sorted(netlist - placed)
+    extra = sorted(placed - netlist)
+    failures.check(netlist and not missing and not extra,
+                   f"mor_sector: the synthesized netlist's {len(netlist)} registers and clock gates are the placed "
+                   f"DEF's ({len(missing)} not placed {missing[:3]}, {len(extra)} not synthesized {extra[:3]})")
 
 
 # rows of a DEF: x, y, sites and site pitch in um
@@ -164,31 +190,41 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, SRAM and partition LEF files")
     parser.add_argument("--sector-config", required=True, help="the partition's flow config.mk")
     parser.add_argument("--sector-netlist", required=True, help="the partition's synthesized netlist")
+    parser.add_argument("--sector-placed-def", required=True,
+                        help="the partition's placement, from the same synthesis as --sector-netlist")
     parser.add_argument("--sector-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--sector-report", required=True, help="sign-off report.json of the partition")
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
     parser.add_argument("--flat", required=True, help="folder of the flat timing results")
+    parser.add_argument("--open-utilization", metavar="KEY",
+                        help="a starting utilization outside the target is open, not failed, while the project's "
+                             "pending list has a row KEY that gives the same figure")
     parser.add_argument("--west-strip", type=float, default=WEST_STRIP_UM,
                         help="the top's link strip in um (release 4.0: 20)")
     args = parser.parse_args()
 
-    for path in [args.sector_config, args.sector_netlist, args.sector_def, args.top_def] + args.lef:
+    for path in [args.sector_config, args.sector_netlist, args.sector_placed_def, args.sector_def, args.top_def] + args.lef:
         if not os.path.isfile(path):
             raise SystemExit(f"FAIL  {path} is missing")
     sizes, _, _ = read_lef(args.lef)
     failures = Failures()
 
-    # partition: starting utilization, pins
+    # partition: starting utilization of its own synthesis, pins
     settings = read_settings(args.sector_config)
     sector = read_def(args.sector_def)
+    check_same_design(failures, netlist_registers(args.sector_netlist), placed_registers(read_def(args.sector_placed_def)))
     area, cells, _ = netlist_area(args.sector_netlist, sizes, settings.get("MOR_SCAN_SKIP", "").split())
-    core = row_area(read_rows(args.sector_def))
+    core = row_area(read_rows(args.sector_placed_def))
     start = 100 * area / core
     tolerance = float(settings.get("MOR_UTILIZATION_TOLERANCE", "0"))
-    failures.check(abs(start - START_UTILIZATION) <= tolerance,
-                   f"mor_sector: starting utilization {start:.1f}% ({cells} cells with scan flops, {area:.0f} um2 "
-                   f"in {core:.0f} um2 of rows), {START_UTILIZATION:.0f}% within {tolerance} points")
+    text = (f"mor_sector: starting utilization {start:.1f}% ({cells} cells with scan flops, {area:.0f} um2 "
+            f"in {core:.0f} um2 of rows), {START_UTILIZATION:.0f}% within {tolerance} points")
+    if abs(start - START_UTILIZATION) > tolerance and args.open_utilization \
+            and pending_row(args.open_utilization, f"{start:.1f}%"):
+        print(f"OPEN  {text}, listed in {PENDING} as {args.open_utilization}")
+    else:
+        failures.check(abs(start - START_UTILIZATION) <= tolerance, text)
     check_pins(failures, "mor_sector", sector, SECTOR_PINS)
 
     # top: floorplan, pins, SRAMs

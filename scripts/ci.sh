@@ -77,6 +77,24 @@ step sector-equivalence make sector-equiv
 step sector-early bash -c "make sector-place && signoff run signoff/mor_sector.toml --early build/mor_sector/flow/results/sky130hd/mor_sector/base/3_place.def"
 step top-early bash -c "make top-synth sector-views && signoff run signoff/mor_top.toml --early build/mor_top/synth/mor_top.v"
 
+# release 3.0 partition through placement
+step rev3-sector-place make rev3-sector-place
+
+# constraints of both release 3.0 levels
+step rev3-constraints make rev3-constraints-check rev3-constraints-check-bad
+
+# release 3.0 floorplan and scan targets
+step rev3-floorplan make rev3-floorplan-check rev3-floorplan-check-bad
+
+# placed release 3.0 partition against its RTL
+step rev3-sector-equivalence make rev3-sector-equiv rev3-sector-equiv-bad
+
+# early sign-off of the placed release 3.0 partition
+step rev3-sector-early bash -c "make rev3-sector-place && signoff run signoff/mor_sector_rev3.toml --early build/mor_rev3/mor_sector/flow/results/sky130hd/mor_sector/base/3_place.def --out $logs/early_mor_sector_rev3"
+
+# early sign-off of the placed release 4.0 top
+step rev4-top-early bash -c "make rev4-top-place && signoff run signoff/mor_top_rev4.toml --early build/mor_top_rev4/flow/results/sky130hd/mor_top/base/3_place.def --out $logs/early_mor_top_rev4"
+
 # the ECO's cones against the routed partition, and their bad case
 step eco-cones make eco-sector-cones eco-sector-cones-bad
 

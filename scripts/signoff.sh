@@ -93,6 +93,7 @@ step rev3-scan-shift make rev3-scan-sim
 step rev3-four-state make rev3-four-state
 step rev3-flat-timing make rev3-flat-timing
 step rev3-targets make rev3-targets-check
+step rev3-targets-netlist-bad make rev3-targets-netlist-bad
 step rev3-spare-reach make rev3-spare-reach
 # Release 4.0: the top laid out again in a smaller outline around release
 # 3.0's partition, signed off with its own configuration, with the same own
@@ -104,6 +105,11 @@ step rev4-four-state make rev4-four-state
 step rev4-flat-timing make rev4-flat-timing
 step rev4-targets make rev4-targets-check
 step rev4-spare-reach make rev4-spare-reach
+
+# SRAM timing margins of the release 4.0 top for integration, and the
+# margin script's bad cases
+step rev4-sram-margins make sram-margins
+step sram-margins-bad make sram-margins-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name (log in $logs/$name.log)"
