@@ -322,9 +322,11 @@ def main():
     start = area / (core_width * core_height)
     text = (f"starting utilization {100 * start:.1f}% ({cells} cells, {flops} as scan flops, {area:.0f} um2) "
             f"within {100 * tolerance:.1f} points of {100 * utilization:.0f}%")
+    opened = []
     if abs(start - utilization) > tolerance and args.open_utilization \
             and pending_row(args.open_utilization, f"{100 * start:.1f}%"):
         print(f"OPEN  {text}, listed in {PENDING} as {args.open_utilization}")
+        opened.append(args.open_utilization)
     else:
         failures.check(abs(start - utilization) <= tolerance, text)
 
@@ -443,7 +445,7 @@ def main():
     if failures.items:
         print(f"check_floorplan: {len(failures.items)} failed")
         return 1
-    print("check_floorplan: all passed")
+    print("check_floorplan: all passed" + (f", open in {PENDING}: {', '.join(opened)}" if opened else ""))
     return 0
 
 

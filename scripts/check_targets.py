@@ -209,6 +209,7 @@ def main():
             raise SystemExit(f"FAIL  {path} is missing")
     sizes, _, _ = read_lef(args.lef)
     failures = Failures()
+    opened = []
 
     # partition: starting utilization of its own synthesis, pins
     settings = read_settings(args.sector_config)
@@ -223,6 +224,7 @@ def main():
     if abs(start - START_UTILIZATION) > tolerance and args.open_utilization \
             and pending_row(args.open_utilization, f"{start:.1f}%"):
         print(f"OPEN  {text}, listed in {PENDING} as {args.open_utilization}")
+        opened.append(args.open_utilization)
     else:
         failures.check(abs(start - START_UTILIZATION) <= tolerance, text)
     check_pins(failures, "mor_sector", sector, SECTOR_PINS)
@@ -240,7 +242,7 @@ def main():
     if failures.items:
         print(f"check_targets: {len(failures.items)} failed")
         return 1
-    print("check_targets: all passed")
+    print("check_targets: all passed" + (f", open in {PENDING}: {', '.join(opened)}" if opened else ""))
     return 0
 
 
