@@ -323,6 +323,22 @@ Budgets count from the mean clock arrival at the block's registers. Each
 port is driven by a ``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF in the
 block's constraints.
 
+In the hand-off SDC, every ``set_input_delay`` and ``set_output_delay``
+names one register's clock pin with ``-reference_pin``. That register is
+the one whose clock arrival lies nearest the mean arrival at the block's
+registers at all three corners, with the SRAMs, the partitions and the
+clock gates left out, and it is picked on the set's final layout with the
+SPEF of the set. The header of each file gives the register, the mean and
+the register's arrival at every corner. At one corner the register can sit
+a few picoseconds from the mean (at most 5.3 ps, in the release 3.0
+partition at typical). The budgets hold only with propagated clocks, which
+each file sets. The files need nothing beyond the set's netlist, Liberty
+and SPEF. Read alone in OpenSTA at each corner, they give the same port
+slack as the block's own constraints, within 1 ps (``make handoff`` checks
+this for every set). For release 4.0 the mean ``clk`` arrival at the top's
+registers is 4.75 ns at ss on the hand-off SPEF, and 4.90 ns on the
+sign-off's extraction.
+
 SRAM timing margins
 -------------------
 
@@ -338,7 +354,8 @@ all eight SRAMs and both ports. The model's value is the arc of the typical
 model at that path's slew and load, and the limit is the value of the arc at
 which that path has zero slack. Setup is at ss and hold at ff, in the
 functional mode, from ``make sram-margins`` on the routed database of the
-rank ECO top with the parasitics that sign-off extracted for it.
+release 4.0 top with the parasitics that sign-off extracted for it and
+release 3.0's partition views (run ``release_4_checks``).
 
 .. list-table::
    :header-rows: 1
@@ -350,68 +367,68 @@ rank ECO top with the parasitics that sign-off extracted for it.
      - Limit (ns)
    * - clock to ``dout0``, ``dout1`` (falling edge)
      - setup at ss
-     - 0.379
-     - +3.073
-     - 3.174
+     - 0.386
+     - +2.942
+     - 3.061
    * - ``addr0``, ``addr1``
      - setup at ss
      - 0.103
-     - +6.796
-     - 6.899
+     - +5.411
+     - 5.514
    * - ``din0``
      - setup at ss
      - 0.103
-     - +5.446
-     - 5.549
+     - +5.966
+     - 6.069
    * - ``web0``
      - setup at ss
      - 0.103
-     - +8.022
-     - 8.125
+     - +7.772
+     - 7.875
    * - ``csb0``, ``csb1``
      - setup at ss
      - 0.103
-     - +6.951
-     - 7.054
+     - +6.153
+     - 6.256
    * - ``addr0``, ``addr1``
      - hold at ff
      - -0.056
-     - +0.380
-     - 0.324
+     - +0.431
+     - 0.375
    * - ``din0``
      - hold at ff
      - -0.056
-     - +0.450
-     - 0.394
+     - +0.428
+     - 0.372
    * - ``web0``
      - hold at ff
      - -0.056
-     - +0.535
-     - 0.479
+     - +0.617
+     - 0.561
    * - ``csb0``, ``csb1``
      - hold at ff
      - -0.056
-     - +0.512
-     - 0.456
+     - +0.508
+     - 0.452
    * - clock to ``dout0``, ``dout1`` (falling edge)
      - hold at ff
-     - 0.369
-     - +6.491
+     - 0.371
+     - +6.601
      - none
 
 ``wmask0`` is tied high on every SRAM and has no timing check. The read
 limit is the longest clock to ``dout`` of the model, and it already counts
-the 10% derate (0.417 ns as timed, 3.490 ns at the limit). A read launched
+the 10% derate (0.424 ns as timed, 3.367 ns at the limit). A read launched
 on the falling edge holds at the capture register for any clock to ``dout``.
 
 To judge a real slow-corner model, we read its clock to ``dout`` at a clock
-slew of 0.13 ns and a load of 5 fF, and its setup times at a clock slew of
-0.21 ns, and compare them with the limits above (a fast-corner model's hold
-times at a clock slew of 0.09 ns go against the hold limits, the smallest
-being 0.324 ns). These clock slews lie beyond the 0.04 ns at which the
+slew of 0.13 ns and a load of 6 fF, and its setup times at a clock slew of
+0.19 ns, and compare them with the limits above (a fast-corner model's hold
+times at a clock slew of 0.11 ns go against the hold limits, the smallest
+being 0.372 ns). These clock slews lie beyond the 0.04 ns at which the
 typical tables end, so the values must come from the new model's own tables.
 If the new model is timed with the cells' 5% derate in place of the 10%, the
-read limit becomes (0.417 + 3.073) / 1.05 = 3.324 ns.
+read limit becomes (0.424 + 2.942) / 1.05 = 3.206 ns.
 
 Changes in metal
 ----------------
