@@ -459,3 +459,16 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - as in runs ``release_3`` and ``mor_top_rev4``
+   * - ``delivered_checks``
+     - f90aeb4
+     - release 3.0 partition, release 4.0 top
+     - the own checks, CI gates, SRAM margins and hand-off SDC on the
+       delivered databases (working build): starting utilization 50.0%,
+       open; SRAM read limit 3.061 ns at ss; hand-off SDC within 1 ps of
+       the block's constraints
+     - +0.760, +1.210
+     - 0
+     - +0.097, +0.096 (ff)
+     - none
+     - 0
+     - as in runs ``mor_rev3`` and ``mor_top_rev4``

@@ -58,6 +58,7 @@ of the east strip. Detailed routing and the sign-off's DRC are clean.
 | Function, latency, throughput | release 3.0's; 16 cycles, one crossing every 2 cycles | met | release 3.0's testbench passes on RTL and netlists; equivalence with release 3.0's RTL passes; 16 cycles, 2.0 cycles a crossing | `mor_top_rev4_signoff_1` |
 | Clock skew at ss, IR drop | IR within 2% at the top, 3% with the partition | skew 0.328 ns; 0.232% | skew 0.284 ns, port skew 0.165 ns; 0.223%, 0.231% with the partition | same, `make rev4-targets-check` |
 | Ports, pin edges and order | release 3.0's | | kept (frozen check) | same |
+| Partition's starting utilization | 48% within 1.5 points | 50.0% from its own synthesis, missed | release 3.0's partition: 50.0%, open (`rev3-start-utilization` in `signoff/pending`) | `make rev4-targets-check` |
 | Spare reach | two qualifying clusters within every flip-flop's reach | 283 top clusters, 80 in the east strip | 234 top clusters, 139 in the east strip, none out of reach | `mor_top_rev4` (`make rev4-spare-reach`) |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | `mor_top_rev4_signoff_1` |
 | DRC, LVS, antennas | clean | clean | clean | same |
@@ -110,6 +111,7 @@ blue), the 44 clock gates (red), the buffers and flip-flops below them
 | Latency and throughput | 16 cycles, one crossing every 2 cycles | met | met | testbench, both levels |
 | Clock skew at ss, IR drop | 3% shared, 1% and 2% | partition 0.213 ns, top 0.207 ns; 0.008%, 0.247% | partition 0.221 ns, top 0.328 ns; 0.008%, 0.232% | same |
 | Outline, ports, pins, pin order | release 2.0's partition, release 2.1's top | | kept at both levels | sign-off's frozen check |
+| Partition's starting utilization | 48% within 1.5 points | 48.3% (release 1.0's synthesis and placement, which the ECOs keep) | 50.0% from its own synthesis (9,628 cells, 122,221 um2 in 244,367 um2 of rows), missed: open (`rev3-start-utilization` in `signoff/pending`) | `make rev3-targets-check` |
 | Spare reach | two qualifying clusters within every flip-flop's reach | 209 top flip-flops out of reach after 2.1 | none out of reach; 104 partition and 283 top clusters; 80 in the east strip, all free | `mor_rev3` (`make rev3-spare-reach`) |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 | top 28 of 30, 18 of 20; partition 29 of 30, 20 of 20 | sign-off runs above |
 | DRC, LVS, antennas | clean | clean | clean at both levels | same |
@@ -314,14 +316,25 @@ Closed:
   `scripts/power_breakdown.py`);
 - the hand-off views and reports of both levels before and after the ECO,
   for releases 2.0 and 3.0 and for the release 2.1 and 4.0 tops, for
-  releases 3.0 and 4.0 with the power tables (`make handoff`);
-- the SRAM timing margins for a real slow-corner model of the macro
-  (`doc/integration.rst`, `make sram-margins`, estimates from the typical
-  model) and the comparison of the flow's and the sign-off's extraction on
+  releases 3.0 and 4.0 with the power tables, and an SDC by mode for each
+  that stands alone, its budgets referenced to a named register's clock pin
+  and checked at each corner against the block's own constraints (`make
+  handoff`);
+- the SRAM timing margins of the release 4.0 top for a real slow-corner
+  model of the macro (`doc/integration.rst`, `make sram-margins`,
+  estimates from the typical model) and the comparison of the flow's and the sign-off's extraction on
   the partition (`runs/flat_timing_extraction.rst`).
 
-Open, with one row of the project's own in `signoff/pending`
-(`rev3-mutants`) and none that the sign-off judges:
+Open, with two rows of the project's own in `signoff/pending`
+(`rev3-mutants`, `rev3-start-utilization`) and none that the sign-off
+judges:
+
+- release 3.0's partition, which release 4.0 keeps, starts at 50.0%
+  utilization from its own synthesis, outside the specification's 48%
+  within 1.5 points: its clock gates, rank rule and rule 7 add 576 cells
+  to release 1.0's 9,052 in release 1.0's frozen outline. The targets and
+  floorplan checks print it as open while the pending row gives that
+  figure, and fail on any other;
 
 - release 4.0's outline leaves the global router more demand than the
   routing tracks carry: on the tracks it ends with 3,761 tracks of overflow
@@ -344,6 +357,10 @@ Open, with one row of the project's own in `signoff/pending`
   limit); the targets check does not hold that rule;
 - only 5 of release 4.0's 117 planned spare flip-flops at the top found a
   free-running clock leaf;
+- the routed netlists, those of the hand-off included, leave out the
+  antenna diodes that the DEF, GDS and SPEF hold (108 at the release 4.0
+  top, 29 in the release 3.0 partition). Read with the hand-off SPEF, the
+  release 4.0 top's output paths come out 1.8 ps optimistic at ss;
 
 - two mutants of release 3.0's top survive in the new gate enables (the
   lookup's `capture_load` held open, and `u_cfg_core.take` without its
@@ -434,9 +451,15 @@ takes the partition through placement with its floorplan, constraint and
 equivalence checks, checks that the mask-list comparison fails on a
 changed poly shape and on a base revision without a base change, runs early
 sign-off at both levels and compares the ECO's cones with the routed
-partition. Its 29 steps passed in a clean clone with an empty home in 24.6
-minutes at commit 1073afe, beside the release run of that commit (27 steps
-in 19.4 minutes at commit 99152cc, before the release 4.0 steps).
+partition. It does the same for the delivered databases: release 3.0's
+partition through placement with its constraint, floorplan and equivalence
+checks and early sign-off, and release 4.0's top placed in its outline for
+early sign-off, with a constraint case that holds on release 1.0 and
+matches nothing in release 3.0, and release 1.0's placed partition proved
+different from release 3.0's RTL. Its 35 steps passed in a clean clone with
+an empty home in 31.8 minutes at commit 0fd1619, beside the first half
+hour of a release run (29 steps in 24.6 minutes at commit 1073afe, before
+the release 3.0 and 4.0 gates).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO,
 releases 2.0 and 3.0 and the release 2.1 and 4.0 tops included, runs the
