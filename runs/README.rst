@@ -472,3 +472,16 @@ macro's typical-only model and are estimates. Each run's record is the
      - none
      - 0
      - as in runs ``mor_rev3`` and ``mor_top_rev4``
+   * - ``release_4_checks``
+     - 281407c
+     - both levels, all ten configurations
+     - clean clone, ``make signoff`` with the own checks on the delivered
+       databases: SIGNOFF PASS with the release bars at all ten
+       configurations, 54 steps passing (starting utilization of release
+       3.0's partition open), 259 minutes
+     - as in run ``release_4``
+     - 0
+     - as in run ``release_4``
+     - none
+     - 0
+     - as in runs ``release_3`` and ``mor_top_rev4``

@@ -39,7 +39,13 @@ built the release 4.0 set of the top. The figures below come from run
 `mor_top_rev4` (trial 12, commit 390284d) and its sign-off run
 `mor_top_rev4_signoff_1`, with release 3.0's partition from runs
 `mor_rev3` and `mor_sector_rev3_signoff_1`, and run `release_4` gave the
-same figures. Later commits change only documents and records.
+same figures. Later commits change the project's own checks, CI, the
+hand-off rules and the documents, not the design. Run `release_4_checks`
+repeated `make signoff` from a clean clone of commit 281407c, with the
+targets check on release 3.0's own synthesis and the SRAM margins of the
+release 4.0 top: SIGNOFF PASS with the release bars at all ten
+configurations, with the same figures, and all 54 steps passing, the
+partition's starting utilization printed as open (259 minutes).
 
 <img src="runs/mor_top_rev4_congestion.png" alt="release 4.0 global route overflow" width="300">
 
@@ -474,17 +480,20 @@ and for release 2.1 the changed nets against the choice's estimate (`make
 rev21-taps`) and the mask list against release 2.0 (`make
 rev21-mask-list`), for release 3.0 the spare reach at both levels
 (`make rev3-spare-reach`) and for release 4.0 at the top (`make
-rev4-spare-reach`). It took 215 minutes with 8 threads in a clean clone of
-commit 1073afe (run `release_4`; 149 minutes for the nine configurations
-before release 4.0, run `release_3`). `make rev3-power`, `make
+rev4-spare-reach`), release 1.0's netlist against release 3.0's placement
+as the targets check's bad case (`make rev3-targets-netlist-bad`) and the
+SRAM margins of the release 4.0 top with their bad cases (`make
+sram-margins`, `make sram-margins-bad`). Its 54 steps took 259 minutes with 8
+threads in a clean clone of commit 281407c (run `release_4_checks`; 215
+minutes for 51 steps at commit 1073afe, run `release_4`). `make rev3-power`, `make
 rev3-traffic-power`, `make rev4-power` and `make rev4-traffic-power` give
 the power by part and over the traffic alone from the sign-off's tables,
 after it. The release 1.1 stages (`make
 eco2-sector-map` on release 1.0, `make rev2-metal`, `make
 rev2-metal-signoff` and `make rev2-metal-taps` on release 2.0's spares) are
 not part of it, nor is `make rev21-spare-reach`, which measures the spares
-that release 2.1 leaves. `make sram-margins` and `make extraction-compare`
-read the sign-off's parasitics, so they run after it. `make handoff`, after
+that release 2.1 leaves. `make extraction-compare` reads the sign-off's
+parasitics, so it runs after it. `make handoff`, after
 it, collects the GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC
 by mode and the timing and IR reports of both levels, frozen, after the ECO
 and for releases 2.0 and 3.0 (with the power tables), and of the release
