@@ -463,8 +463,8 @@ checks and early sign-off, and release 4.0's top placed in its outline for
 early sign-off, with a constraint case that holds on release 1.0 and
 matches nothing in release 3.0, and release 1.0's placed partition proved
 different from release 3.0's RTL. Its 35 steps passed in a clean clone with
-an empty home in 31.8 minutes at commit 0fd1619, beside the first half
-hour of a release run (29 steps in 24.6 minutes at commit 1073afe, before
+an empty home in 30.5 minutes at commit 102e983 (31.8 minutes at commit
+0fd1619, beside the first half hour of a release run) (29 steps in 24.6 minutes at commit 1073afe, before
 the release 3.0 and 4.0 gates).
 
 `make signoff` rebuilds both levels from the sources to GDS, the rank ECO,
