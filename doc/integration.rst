@@ -140,9 +140,10 @@ budgets do not change.
 Placement and power
 -------------------
 
-The die is 2,200 by 2,150 um. The sector links enter on the west edge, the
-results leave on the east edge near its middle, the register port is on the
-north edge, and clock, reset and scan are on the south edge, all on met3.
+Release 4.0's die is 1,956 by 2,055 um (releases 1.0 to 3.0: 2,200 by
+2,150 um). The sector links enter on the west edge, the results leave on
+the east edge near its middle, the register port is on the north edge,
+and clock, reset and scan are on the south edge, all on met3.
 The block routes on met1 to met5 and keeps its power on met4 and met5. Its
 supply (VDD and VSS) is taken at the ends of the met5 straps on the west and
 east edges, 54.4 um apart. The 3% static drop per rail is shared with the
@@ -276,12 +277,15 @@ Clocks and resets
 -----------------
 
 ``clk`` (80.16 MHz) and ``cfg_clk`` (20 MHz or slower, and free to stop
-between accesses) are asynchronous to each other. The block's clock tree has
-about 4.2 ns of insertion delay at ss, which the Liberty view carries. Both
-resets are asserted asynchronously and released inside the block. ``rst_n``
-must stay low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 4
-``cfg_clk`` cycles. ``test_mode`` may change only while ``rst_n`` is low, with
-two ``clk`` edges on each side of the change.
+between accesses) are asynchronous to each other. Each set's Liberty view
+carries the clock insertion delay of its own layout. In release 4.0 the mean
+``clk`` arrival at the top's registers is 4.75 ns at ss on the extraction
+that the views and the hand-off SPEF come from, and 4.90 ns on the
+sign-off's extraction. Both resets are asserted asynchronously and
+released inside the block. ``rst_n`` must stay low for at least 4 ``clk``
+cycles and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. ``test_mode``
+may change only while ``rst_n`` is low, with two ``clk`` edges on each side
+of the change.
 
 Scan
 ----
@@ -335,9 +339,7 @@ partition at typical). The budgets hold only with propagated clocks, which
 each file sets. The files need nothing beyond the set's netlist, Liberty
 and SPEF. Read alone in OpenSTA at each corner, they give the same port
 slack as the block's own constraints, within 1 ps (``make handoff`` checks
-this for every set). For release 4.0 the mean ``clk`` arrival at the top's
-registers is 4.75 ns at ss on the hand-off SPEF, and 4.90 ns on the
-sign-off's extraction.
+this for every set).
 
 SRAM timing margins
 -------------------
@@ -525,8 +527,7 @@ Spares after release 2.1
 Release 2.1 wires 113 gates of 41 top clusters (24 ``or2_2``, 33
 ``mux2_2``, 14 ``nor2_2``, 6 ``nand2_2``, 10 ``and2_2``, 14 ``inv_2`` and
 12 ``buf_4``), all in the east strip beside the sort and the result
-registers. No spare flip-flop and no partition spare is used. The
-inventory in ``doc/spare_inventory.rst`` is that of release 2.0.
+registers. No spare flip-flop and no partition spare is used.
 
 In the east strip (x 1,850 to 2,200 um, y 850 to 1,750 um), 41 of the 72
 clusters still qualify under the reach rule, against 72 in release 2.0,

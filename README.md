@@ -28,7 +28,9 @@ pin positions change, while every pin keeps its edge and its place in the
 order along it. The plan derives the outline from release 3.0's strips and
 twelve trials (`doc/plan.rst`, section on release 4.0, with its review
 R40-1 to R40-4 in `doc/design_review.rst`), and the integration notes give
-the new boundary. Releases 1.0 to 3.0 stay buildable and signed off.
+the new boundary. Releases 1.0, 2.0 and 2.1 stay buildable and signed
+off. Releases 3.0 and 4.0 are not signed off while `rev3-start-utilization`
+is open: their partition starts at 50.0% utilization.
 
 Release 4.0 is declared at commit 1073afe. One run of `make signoff`
 from a clean clone of that commit (run `release_4`, 215 minutes with 8
@@ -310,8 +312,8 @@ Closed:
   command does not measure), and for release 2.1 each changed net against
   the choice's estimate and the mask list against release 2.0;
 - the release 4.0 top in its outline of 84.98% of release 3.0's, with
-  release 3.0's partition and function, its area and power goals met and
-  its sign-off passing with the own checks (`make rev4`, run
+  release 3.0's partition and function, its area and power goals met,
+  SIGNOFF PASS and the own checks passing (`make rev4`, run
   `mor_top_rev4`);
 - the spare reach of releases 2.0, 3.0 and 4.0 (`make spare-reach`, `make
   rev3-spare-reach`, `make rev4-spare-reach`), failing as it must on release
@@ -335,12 +337,12 @@ Open, with two rows of the project's own in `signoff/pending`
 (`rev3-mutants`, `rev3-start-utilization`) and none that the sign-off
 judges:
 
-- release 3.0's partition, which release 4.0 keeps, starts at 50.0%
-  utilization from its own synthesis, outside the specification's 48%
-  within 1.5 points: its clock gates, rank rule and rule 7 add 576 cells
-  to release 1.0's 9,052 in release 1.0's frozen outline. The targets and
-  floorplan checks print it as open while the pending row gives that
-  figure, and fail on any other;
+- releases 3.0 and 4.0 are not signed off: release 3.0's partition,
+  which release 4.0 keeps, starts at 50.0% utilization from its own
+  synthesis, outside the specification's 48% within 1.5 points. Its clock
+  gates, rank rule and rule 7 add 576 cells to release 1.0's 9,052 in
+  release 1.0's frozen outline. The targets and floorplan checks print it
+  as open while the pending row gives that figure, and fail on any other;
 
 - release 4.0's outline leaves the global router more demand than the
   routing tracks carry: on the tracks it ends with 3,761 tracks of overflow
