@@ -1357,7 +1357,11 @@ again. The top starts from release 3.0's synthesized netlist, so its
 function, latency and throughput are release 3.0's, and release 3.0's
 testbench is release 4.0's with no patch. The outline and the pin positions
 change, while every pin keeps its edge and its place in the order along
-it. Releases 1.0 to 3.0 stay buildable and signed off.
+it. Releases 1.0 to 3.0 stay buildable. Releases 1.0, 2.0 and 2.1 stay
+signed off. Releases 3.0 and 4.0 are not signed off while
+``rev3-start-utilization`` is open: release 3.0's partition, which
+release 4.0 keeps, starts at 50.0% utilization against the
+specification's 48% within 1.5 points.
 
 The target is the top's die area at most 85% of release 3.0's
 4,730,000 um2, that is 4,020,500 um2. The top's own cells must stay within
@@ -1720,7 +1724,7 @@ release 4.0.
 
 Left to itself, the builder took plain and double buffers for the new
 floorplan (``bufbuf_8``, ``buf_12``, ``buf_16``), where it had taken clock
-buffers and inverters for release 3.0. The first signed-off layout
+buffers and inverters for release 3.0. The first layout through sign-off
 (trial 11) then drew 9.686 mW of its own, over the 9.381 mW goal, and its
 free-running tree alone 2.765 mW against release 3.0's 2.425 mW. The tree
 is therefore kept to release 3.0's families, ``clkbuf`` and ``inv``
@@ -1737,8 +1741,9 @@ skew is a sign-off figure (section on the outcome).
 Margins kept
 ~~~~~~~~~~~~
 
-Release 3.0 signed off with +1.962 ns of setup at ss and +0.089 ns of hold
-at ff at the top, and +0.539 and +0.095 ns flat across both levels.
+Release 3.0's sign-off run gave +1.962 ns of setup at ss and +0.089 ns of
+hold at ff at the top, and its flat timing check +0.539 and +0.095 ns
+across both levels.
 Release 4.0 keeps at least +1.0 ns of setup at the top. It gives up to
 0.96 ns of release 3.0's setup margin away, because the denser east strip
 puts the sort's compare chains into a region at 57% and the later tree
@@ -1875,7 +1880,7 @@ where a trial went that far.
      - routed clean; setup +1.324 ns, hold +0.088 ns, no pin over a limit
    * - 11
      - 1,956 x 2,055
-     - trial 10 with spares, signed off
+     - trial 10 with spares, through sign-off
      - 3,735
      - 238
      - all checks passed but the own-power goal: 9.686 mW (tree of plain
@@ -1897,12 +1902,13 @@ Review
 ~~~~~~
 
 The section was reviewed at commit fe3174f, after trials 1 to 10 and
-before the layouts that were signed off, by a reviewer who did not write
-it, with the requirements ("Release 4.0 review" in
+before the layouts that went through sign-off, by a reviewer who did not
+write it, with the requirements ("Release 4.0 review" in
 ``doc/design_review.rst``). The section above carries the fixes of its
 four findings: the trials read on and off the routing tracks (R40-1), the
-power goal at release 3.0's signed-off figure and the tree's cell families
-(R40-2), the clock figures (R40-3) and the outline as placed (R40-4).
+power goal at release 3.0's figure from its sign-off run and the tree's
+cell families (R40-2), the clock figures (R40-3) and the outline as
+placed (R40-4).
 
 Outcome
 ~~~~~~~
